@@ -177,6 +177,81 @@ status means that the covering flow run or report has not been recorded here.
        the band.
      - ``+test=depth``, at exactly the depth and one past it
      - Passed
+   * - R17
+     - serious
+     - If an output port reset also resets the ``ob_credit`` edge detector, the
+       detector reloads the pin level at release and the toggles made during
+       the reset are lost. With 24 beats held when the reset comes and 40
+       granted during it, the chip keeps 24 while 64 are granted, and a second
+       reset during the grant of the other 24 leaves it none, so the output
+       stops until ``rst_n``.
+     - No change. The credit count, synchronizer and edge detector of the output
+       port, and the credit counter and ``ib_credit`` flop of the input port, are
+       reset by ``rst_n`` alone, so toggles during a port reset are counted.
+     - ``+test=port_resets``, two input and output port resets in a row with
+       ``ob_credit`` toggled during each, after which the next band must get
+       exactly the beats granted and stop
+     - Passed
+   * - R18
+     - serious
+     - A full-width band overflows its active list at column 5,000 while the next
+       band waits in the other half. With no lines after the overflow, the next
+       band's first line follows line 4,999, and a host that counts lines takes
+       it for the failed band's. ``irq`` and a register read come too late to
+       mark the break.
+     - The overflowing column and every later one get a blank line, so every
+       swept band sends exactly ``WIDTH`` lines. ``OVERFLOW_BAND`` gives the
+       number of the failed band. This costs about 100 cells in the register
+       bank and one flop in the sweep.
+     - ``+test=depth``, this band and the one behind it, and ``+test=core_reset``
+       for the band number after a core reset
+     - Passed
+   * - R19
+     - serious
+     - In a band of 1,000 rows a record at row 999, column 0 toggles row 999
+       alone, and the fill's mask of ones from that row upward sets rows 999 to
+       1,023 of the line, although rows from 1,000 on must read 0.
+     - No change. The fill masks the rows at or beyond the row count in the
+       last word of each line.
+     - ``+test=geometry``, exactly this band and bands of 48 and 45 rows, checked
+       against the pixel rule worked from the boundaries alone
+     - Passed
+   * - R20
+     - serious
+     - If the rise of ``spi_cs_n`` resets the write that the SPI slave hands to
+       the core, a frame whose ``spi_cs_n`` rises 0 to 20 ns after the last
+       edge, as its input delay allows, loses the write before the core has
+       taken it.
+     - No change. Only the frame logic is reset by ``spi_cs_n``, and the write
+       request, address and data by ``rst_n`` alone. The interface states the
+       gap that the chip needs between frames.
+     - ``+test=registers``, writes with ``spi_cs_n`` rising 0, 5, 10 and 20 ns
+       after the last edge at eight phases of ``clk_core``, each read back
+     - Passed
+   * - R21
+     - serious
+     - A free list threaded through the single-port link RAM alone gives one
+       block for each dependent link read. In the dense band of 64 rows by 192
+       columns (12,288 records in 768 blocks), with two cycles between dependent
+       reads and a cycle for each block opening, the merge reaches about 941
+       records per 1,000 cycles against the limit of 950.
+     - No change. The merge takes its blocks from a ready buffer of 16, filled
+       from the load's unused range at one a cycle, from blocks just freed, and
+       from four stacks whose pops overlap.
+     - ``+test=workload``, the merge figure for the first bucket and a note that
+       bounds the merge over all three buckets from the pins
+     - Passed, 951 for the first bucket and at least 950 over all buckets
+   * - R22
+     - minor
+     - The plan does not say whether the end-of-row mark rides on a boundary
+       word or is a word of its own, so a blank row, and a band whose first or
+       last row is blank, have no defined encoding.
+     - The interface defines an end-of-row word of its own, with ``ib_data``
+       ignored, and a blank row as one end-of-row word.
+     - ``+test=geometry``, rows 4 and 6 inked with row 5 blank, and a band whose
+       first and last rows are blank, with column numbers in the ``ib_data`` of
+       every end-of-row word
+     - Passed
 
 
 Weaknesses
@@ -189,7 +264,10 @@ depends on the arbitration of the sorting half's macros, in which a merge write
 wins and a chain reader retries in the next cycle, and on the free list that
 feeds the merge its blocks. A change to either, to the read latency of the
 macros, or to the order in which a dense band's blocks are used can move it below
-the limit, so the figure must be measured again after any such change.
+the limit, so the figure must be measured again after any such change. The
+merge figure covers the first bucket alone. The same run prints a lower bound for
+the merge over all three buckets, 950.1 records per 1,000 cycles, which also
+holds the sweep of the first two buckets and so sits close to the limit too.
 
 One mutant of the sign-off draw survives in control logic. It leaves the second
 stage of the output port's reset synchronizer without its reset, so that an

@@ -154,7 +154,9 @@ To rotate a band, you:
 The chip has two buffers for bands. One band is loaded while the previous one is
 sorted and swept, so you can start the next band as soon as ``LOAD_BUSY`` reads 0.
 Bands are loaded, and their lines sent, in the order in which their ``START``
-writes were accepted.
+writes were accepted. The chip numbers them in that order, from 0 after
+``rst_n``, modulo 256, and ``OVERFLOW_BAND`` reports a band by this number. A core
+reset does not restart the numbering.
 
 
 Band format
@@ -163,7 +165,7 @@ Band format
 A band has ``ROWS`` rows (1 to 1,024) and ``WIDTH`` columns (1 to 16,384). Both are
 taken from the registers when ``START`` is accepted. Rows are sent in order, from
 row 0. Each row is zero or more boundary words followed by exactly one end-of-row
-word.
+word, so a blank row is a single end-of-row word.
 
 .. list-table:: Input words
    :header-rows: 1
@@ -207,8 +209,9 @@ at row 16\ *k* + *i* of that column, and bits for rows at or beyond ``ROWS`` are
 lines of one band and of the next, may follow one another with or without idle
 cycles. ``ob_data`` and ``ob_eoc`` have meaning only while ``ob_valid`` is 1.
 
-A band whose load overflowed sends no line at all, and a band whose active list
-overflowed stops early, as described under Overflow and errors. A band that has
+Every band sends exactly ``WIDTH`` lines, except a band whose load overflowed,
+which sends none. A band whose active list overflowed sends blank lines from the
+overflowing column on, as described under Overflow and errors. A band that has
 been started always ends with ``BAND_DONE``, unless a core reset abandons it.
 
 
@@ -242,7 +245,8 @@ of ``ob_clk_src`` after ``rst_n`` rises. The chip takes the level in that window
 as the starting level, so a toggle made within it grants nothing. Toggles from
 then on are counted. The credit count, its synchronizer and its edge detector are
 reset by ``rst_n`` alone. The output port reset therefore keeps the chip's credit,
-and toggles made while it is asserted are counted.
+and toggles made while it is asserted are counted, over any number of output port
+resets in a row.
 
 
 SPI register port
@@ -299,12 +303,12 @@ writes nothing, and edges after the 24th of a write frame, or the 25th of a read
 frame, are ignored. A write lands in the core within 6 core cycles of edge 24, and
 all 16 bits land in the same core cycle. Writes land in frame order.
 
-``STATUS``, ``FLAGS``, ``BIST_PASS`` and ``BIST_FAIL`` are read from a snapshot
-taken when the core sees ``spi_cs_n`` fall, within 4 core cycles of the fall, so
-a read of one of them shows the state at the snapshot. The other registers are
-read directly. They change only by SPI writes, which land before the next frame
-can start, so they too show the state at the start of the frame. A read frame
-that follows a write frame shows the write.
+``STATUS``, ``FLAGS``, ``BIST_PASS``, ``BIST_FAIL`` and ``OVERFLOW_BAND`` are
+read from a snapshot taken when the core sees ``spi_cs_n`` fall, within 4 core
+cycles of the fall, so a read of one of them shows the state at the snapshot.
+The other registers are read directly. They change only by SPI writes, which
+land before the next frame can start, so they too show the state at the start of
+the frame. A read frame that follows a write frame shows the write.
 
 Timing
 ------
@@ -336,13 +340,22 @@ These figures follow from the 20 ns input and output delays of the port at a
 50 ns period, with the data launched on one rising edge and sampled on the next.
 The constraints assume an even duty cycle on ``spi_sclk``.
 
+The chip itself needs ``spi_cs_n`` high for at least 4 core cycles (47 ns)
+between frames. A write reaches the core through a two-flop synchronizer and
+lands within 6 core cycles of edge 24, while the core takes the read snapshot of
+the next frame no earlier than 2 core cycles after ``spi_cs_n`` falls, so the
+gap lets a read frame show the write of the frame before it. The 100 ns of the
+table covers this with margin for the pads and clock tree. ``spi_cs_n`` may rise
+at once after edge 24 of a write frame: the SPI slave holds the write until edge
+24 of the next write frame, and only ``rst_n`` clears it.
+
 
 Registers
 =========
 
 Registers are 16 bits wide. Bits not listed read 0 and ignore writes. Reset values
-apply after ``rst_n``. The soft resets change no setting, no flag and no BIST
-result.
+apply after ``rst_n``. The soft resets change no setting, no flag, no BIST
+result and not ``OVERFLOW_BAND``.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -384,7 +397,10 @@ result.
    * - 0x0A
      - ``DEPTH``
      - Active-list depth
-   * - 0x0B to 0x7F
+   * - 0x0B
+     - ``OVERFLOW_BAND``
+     - Band of the latest active-list overflow
+   * - 0x0C to 0x7F
      -
      - Read 0, writes ignored
 
@@ -632,6 +648,24 @@ DEPTH (0x0A)
      - 48
      - ``ACTIVE_DEPTH``, the number of transition rows the active list holds
 
+OVERFLOW_BAND (0x0B)
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 62
+
+   * - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - [7:0]
+     - RO
+     - 0
+     - Number of the band whose active list overflowed most recently, as
+       counted under Normal operation. It is written when ``LIST_OVERFLOW`` is
+       set and keeps its value until the next active-list overflow or ``rst_n``.
+
 
 Interrupt and status
 ====================
@@ -644,12 +678,12 @@ saw, and write those bits back without losing an event that came after the
 snapshot.
 
 ``BAND_DONE`` is set once for each band, in band order. It is set when the band's
-last line has been written into the output FIFO. For a band that sends no line, or
-that stops at a list overflow, it is set when the chip has discarded the band's
-remaining records. A
-``BAND_OVERFLOW`` belongs to the most recently started band, because it can only
-happen while that band loads. A ``LIST_OVERFLOW`` belongs to the oldest band that
-has not yet ended.
+last line has been written into the output FIFO. For a band that sends no line,
+it is set when the chip has discarded the band's records. A ``BAND_OVERFLOW``
+belongs to the most recently started band, because it can only happen while that
+band loads. A ``LIST_OVERFLOW`` belongs to the oldest band that has not yet
+ended, and ``OVERFLOW_BAND`` gives that band's number, so you can tell it even
+after later bands have ended.
 
 The memory BIST runs March C− on all 12 macros in parallel. ``BIST_DONE`` is set
 within 30,000 core cycles of the ``BIST_START`` write landing, about 20,500 in a
@@ -681,11 +715,14 @@ A record at row *r* toggles the transition rows *r* and *r* + 1, but not *r* + 1
 when it equals ``ROWS``. Records reach the active list in column order, and within
 a column in row order. After each record's toggles are applied, both in one step,
 the list must hold no more than ``DEPTH`` entries. If it would hold more,
-``LIST_OVERFLOW`` is set. No line is sent for that record's column or any later
-column of the band, the band's remaining records are read and discarded, and the
-lines already sent for earlier columns stand. The check is made record by record,
-so a column whose first record inserts two entries and whose second removes two
-overflows at the first record, although it would end within the depth.
+``LIST_OVERFLOW`` is set and the band's number is written to ``OVERFLOW_BAND``.
+The band's remaining records are read and discarded. The lines of earlier columns
+stand, and the overflowing column and every later column of the band get a blank
+line, all pixels 0. The band therefore still sends ``WIDTH`` lines, and the lines
+of the next band follow them as usual, so you can count lines without knowing
+where the overflow fell. The check is made record by record, so a column whose
+first record inserts two entries and whose second removes two overflows at the
+first record, although it would end within the depth.
 
 Other errors
 ------------
@@ -716,8 +753,8 @@ or port.
      - All 16 bits land in one core cycle, so the core never sees a partly
        written value. ``ROWS`` and ``WIDTH`` are taken at ``START``, so a write to
        them during a band affects only bands started after it lands.
-   * - ``STATUS``, ``FLAGS``, ``BIST_PASS`` or ``BIST_FAIL`` changing during
-       a read frame
+   * - ``STATUS``, ``FLAGS``, ``BIST_PASS``, ``BIST_FAIL`` or
+       ``OVERFLOW_BAND`` changing during a read frame
      - The frame returns the snapshot taken at its start. The other registers
        cannot change during a frame, because only SPI writes change them.
    * - A flag event in the same core cycle as the write that clears it

@@ -301,9 +301,26 @@ word *w*, each snapshot entry in rows 32\ *w* to 32\ *w* + 31 gives a mask of on
 from its row upward, the masks are combined by exclusive OR, and the parity of the
 entries below the word is applied. A line of 1,024 rows takes 32 cycles.
 
+The fill masks the rows at or beyond the band's row count in the last word of
+each line, because a snapshot entry sets every row above it to the end of the
+word. A band of 1,000 rows whose record at row 999 toggles only that row
+therefore gives 0 in rows 1,000 to 1,007 of its last beat.
+
 A record whose toggles would leave more than ``ACTIVE_DEPTH`` entries overflows
 the list. The outcome is given in the Band rotator interface, section Overflow
 and errors. With a depth of 48, a column can hold up to 24 separate runs of ink.
+The sweep discards the band's remaining records at one a cycle and clears the
+active list in the cycle after the overflow, outside the list's update loop. The
+band's end waits for that cycle, and then hands the fill an empty snapshot for
+the overflowing column and every later one, so those lines are blank and the band
+still gives one line for each column.
+
+The register bank keeps the band numbers for ``OVERFLOW_BAND``. It counts the
+accepted ``START`` writes and, in a second counter, the bands whose end the
+sweep has taken. At a list overflow it copies the second counter, which is the
+number of the band in the sweep. A core reset abandons every band in the chip, so
+while it is asserted the second counter is loaded from the first. The two
+counters, the copy and its read snapshot are 32 flops.
 
 
 Throughput
@@ -356,7 +373,12 @@ are binding.
 The testbench cannot see the stages inside the chip, so it bounds each stage from
 the pins. The bucket pass is timed by the credit returns of the input words, the
 merge pass by the time from the end of the load to the first line, and the sweep
-by the time between the end-of-column marks of its first and last lines.
+by the time between the end-of-column marks of its first and last lines. The
+merge figure therefore covers the first bucket alone. The run also prints, as a
+note outside the figure, a lower bound for the merge over every bucket: all the
+band's records over the time from the end of the load to the end of the line of
+the last bucket's first column, which can be swept only once every bucket has
+been merged.
 
 
 Clocks and modes
@@ -427,10 +449,11 @@ Gray-coded pointers, or a toggle handshake.
      - Holding flops and a request toggle, synchronized by two flops
    * - Register reads
      - ``clk_core`` to ``spi_sclk``
-     - ``STATUS``, ``FLAGS``, ``BIST_PASS`` and ``BIST_FAIL`` are copied into a
-       snapshot when the core sees ``spi_cs_n`` fall, held stable until the
-       frame ends. The other registers are read directly, because they change
-       only by SPI writes, which land before the next frame can start.
+     - ``STATUS``, ``FLAGS``, ``BIST_PASS``, ``BIST_FAIL`` and
+       ``OVERFLOW_BAND`` are copied into a snapshot when the core sees
+       ``spi_cs_n`` fall, held stable until the frame ends. The other
+       registers are read directly, because they change only by SPI writes,
+       which land before the next frame can start.
    * - Soft resets
      - ``clk_core`` to ``ib_clk`` and ``ob_clk_src``
      - Reset synchronizers, asynchronous assertion and synchronous release
@@ -444,17 +467,21 @@ Resets
 ``rst_n`` resets every domain. It is asserted at once everywhere and released
 through a two-flop reset synchronizer in each clocked domain. The SPI slave has
 no free-running clock, so its bit counter is reset directly by ``rst_n`` and while
-``spi_cs_n`` is high, with no synchronizer.
+``spi_cs_n`` is high, with no synchronizer. The write that the slave hands to
+the core (its request toggle, address and data) is reset by ``rst_n`` alone, so
+``spi_cs_n`` can rise at once after the last edge without losing a write that
+the core has not yet taken.
 
 The register port also has three soft resets, for the core, the input port and the
 output port, and each can be used alone. A soft reset must never leave the two
-ends of a credit link disagreeing. The input port's credit counters are reset by
-``rst_n`` alone, and the input port returns the credits of the words that it
-discards. The output port's credit count, its synchronizer and its edge detector
-are also reset by ``rst_n`` alone, so the output port reset neither loses credit
-nor counts a false toggle, and toggles made while it is asserted are counted.
-After ``rst_n`` the edge detector takes the synchronized level of ``ob_credit``
-during its first cycles as the starting level, and counts no toggle then. While
+ends of a credit link disagreeing. The input port's credit counter and the
+``ib_credit`` flop are reset by ``rst_n`` alone, and the input port returns the
+credits of the words that it discards. The output port's credit count, its
+synchronizer and its edge detector are also reset by ``rst_n`` alone, so the
+output port reset neither loses credit nor counts a false toggle, and toggles made
+while it is asserted are counted, however many resets follow one another. After
+``rst_n`` the edge detector takes the synchronized level of ``ob_credit`` during
+its first cycles as the starting level, and counts no toggle then. While
 ``test_mode`` is high, every reset net follows ``rst_n`` alone and the soft resets
 are held off, so that shifting through the reset synchronizers and control
 registers resets nothing.

@@ -16,6 +16,7 @@ package rotator_model;
   localparam logic [6:0] ADDRESS_BIST_PASS = 7'h08;
   localparam logic [6:0] ADDRESS_BIST_FAIL = 7'h09;
   localparam logic [6:0] ADDRESS_DEPTH = 7'h0A;
+  localparam logic [6:0] ADDRESS_OVERFLOW_BAND = 7'h0B;
 
   // Register values and fields
   localparam logic [15:0] ID_VALUE = 16'h5254;
@@ -26,6 +27,7 @@ package rotator_model;
   localparam logic [15:0] WIDTH_MASK = 16'h7FFF;
   localparam logic [15:0] CONTROL_MASK = 16'h0007;
   localparam logic [15:0] FLAGS_MASK = 16'h003F;
+  localparam logic [15:0] OVERFLOW_BAND_MASK = 16'h00FF;
 
   localparam logic [15:0] CONTROL_CORE_RESET = 16'h0001;
   localparam logic [15:0] CONTROL_INPUT_RESET = 16'h0002;
@@ -222,12 +224,14 @@ package rotator_model;
       end
 
       // Sweep the columns
+      // After a list overflow the rest of the band's records are dropped, and
+      // the overflowing column and every later one get a blank line.
       keys = new[MAX_ROWS + 1];
       entries = 0;
       line = new[beats_per_line()];
       make_line(keys, line);
       for (int c = 0; c < width; c++) begin
-        for (int i = column_start[c]; i < column_start[c + 1]; i++) begin
+        for (int i = column_start[c]; i < column_start[c + 1] && !list_overflow; i++) begin
           int r;
           r = ordered_rows[i];
           keys[r] = !keys[r];
@@ -242,10 +246,11 @@ package rotator_model;
           if (entries > depth) begin
             list_overflow = 1;
             overflow_column = c;
-            return;
+            keys = new[MAX_ROWS + 1];
+            make_line(keys, line);
           end
         end
-        if (column_records[c] != 0) begin
+        if (column_records[c] != 0 && !list_overflow) begin
           make_line(keys, line);
         end
         foreach (line[k]) begin
@@ -269,11 +274,21 @@ package rotator_model;
       line[line.size() - 1].eoc = 1'b1;
     endfunction
 
-    // Compare the lines with the pixel rule applied row by row
+    // Compare the lines with the pixel rule applied row by row. Every bit of
+    // every beat is worked out from the boundaries and the line format alone,
+    // rows at or beyond the row count included, without the sweep's keys.
     function bit matches_pixel_rule(output string difference);
       bit toggles[][];
-      bit pixel;
+      bit pixel[];
       int row;
+      int per_line;
+      int lines;
+      per_line = (rows + 15) / 16;
+      lines = band_overflow ? 0 : width;
+      if (beats.size() != lines * per_line) begin
+        difference = $sformatf("%0d beats where %0d lines of %0d beats are due", beats.size(), lines, per_line);
+        return 0;
+      end
       toggles = new[rows];
       foreach (toggles[r]) begin
         toggles[r] = new[width];
@@ -291,15 +306,27 @@ package rotator_model;
           toggles[row][column] = !toggles[row][column];
         end
       end
-      for (int r = 0; r < rows; r++) begin
-        pixel = 0;
-        for (int c = 0; c < line_count; c++) begin
+      pixel = new[rows];
+      for (int c = 0; c < lines; c++) begin
+        for (int r = 0; r < rows; r++) begin
+          pixel[r] ^= toggles[r][c];
+        end
+        for (int k = 0; k < per_line; k++) begin
           beat_t beat;
-          pixel ^= toggles[r][c];
-          beat = beats[c * beats_per_line() + r / 16];
-          if (beat.data[r % 16] != pixel) begin
-            difference = $sformatf("row %0d column %0d", r, c);
+          beat = beats[c * per_line + k];
+          if (beat.eoc != (k == per_line - 1)) begin
+            difference = $sformatf("end of column mark on beat %0d of column %0d", k, c);
             return 0;
+          end
+          for (int i = 0; i < 16; i++) begin
+            int  r;
+            bit  expected;
+            r = 16 * k + i;
+            expected = r < rows && !(list_overflow && c >= overflow_column) && pixel[r];
+            if (beat.data[i] != expected) begin
+              difference = $sformatf("row %0d column %0d", r, c);
+              return 0;
+            end
           end
         end
       end

@@ -29,6 +29,7 @@ module register_bank
   input  logic        band_overflow,
   input  logic        width_error,
   input  logic        list_overflow,
+  input  logic        band_end,
   input  logic        band_done,
 
   // Memory BIST
@@ -53,6 +54,7 @@ module register_bank
   localparam logic [6:0] BIST_PASS_ADDRESS = 7'h08;
   localparam logic [6:0] BIST_FAIL_ADDRESS = 7'h09;
   localparam logic [6:0] DEPTH_ADDRESS = 7'h0A;
+  localparam logic [6:0] OVERFLOW_BAND_ADDRESS = 7'h0B;
 
   localparam logic [15:0] ID_VALUE = 16'h5254;
   localparam logic [5:0] IRQ_ENABLE_RESET = 6'h03;
@@ -81,6 +83,10 @@ module register_bank
   logic [5:0]  flags_snapshot;
   logic [11:0] bist_pass_snapshot;
   logic [11:0] bist_fail_snapshot;
+  logic [7:0]  started_band;
+  logic [7:0]  swept_band;
+  logic [7:0]  overflow_band;
+  logic [7:0]  overflow_band_snapshot;
 
   // Take each write handed over by the SPI slave
   synchronizer u_request_sync (
@@ -163,6 +169,29 @@ module register_bank
     end
   end
 
+  // Number the bands for the list overflow report
+  // The sweep takes the bands in START order, and a core reset abandons every
+  // band in the chip, so the next band to be swept is the next one started.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      started_band <= '0;
+      swept_band <= '0;
+      overflow_band <= '0;
+    end else begin
+      if (band_start) begin
+        started_band <= started_band + 1'b1;
+      end
+      if (core_reset) begin
+        swept_band <= started_band;
+      end else if (band_end) begin
+        swept_band <= swept_band + 1'b1;
+      end
+      if (list_overflow) begin
+        overflow_band <= swept_band;
+      end
+    end
+  end
+
   // Raise the interrupt
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -215,11 +244,13 @@ module register_bank
       flags_snapshot <= '0;
       bist_pass_snapshot <= '0;
       bist_fail_snapshot <= '0;
+      overflow_band_snapshot <= '0;
     end else if (frame_start) begin
       status_snapshot <= status;
       flags_snapshot <= flags;
       bist_pass_snapshot <= bist_pass_register;
       bist_fail_snapshot <= bist_fail_register;
+      overflow_band_snapshot <= overflow_band;
     end
   end
 
@@ -236,6 +267,7 @@ module register_bank
       BIST_PASS_ADDRESS: read_data = {4'b0, bist_pass_snapshot};
       BIST_FAIL_ADDRESS: read_data = {4'b0, bist_fail_snapshot};
       DEPTH_ADDRESS: read_data = 16'(ACTIVE_DEPTH);
+      OVERFLOW_BAND_ADDRESS: read_data = {8'b0, overflow_band_snapshot};
       default: read_data = '0;
     endcase
   end

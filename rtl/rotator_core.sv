@@ -72,6 +72,7 @@ module rotator_core (
   logic        band_overflow;
   logic        width_error;
   logic        list_overflow;
+  logic        band_end;
   logic        band_done;
 
   // Sweep items
@@ -223,6 +224,7 @@ module rotator_core (
     .band_overflow(band_overflow),
     .width_error(width_error),
     .list_overflow(list_overflow),
+    .band_end(band_end),
     .band_done(band_done),
     .bist_start(bist_start),
     .bist_busy(bist_busy),
@@ -336,6 +338,7 @@ module rotator_core (
     .line_end(line_end),
     .line_single(line_single),
     .list_overflow(list_overflow),
+    .band_end(band_end),
     .band_done(band_done),
     .line_busy(line_busy)
   );

@@ -25,6 +25,7 @@ module sweep
 
   // Status
   output logic                   list_overflow,
+  output logic                   band_end,
   output logic                   band_done,
   output logic                   line_busy
 );
@@ -124,11 +125,13 @@ module sweep
   // Decide what the head item does this cycle
   // A record in a later column first hands the list to the fill for the lines of
   // every column before it, so it waits while the fill holds the last snapshot.
+  // The band end waits one cycle after a list overflow, while the list clears,
+  // so that the columns from the overflow on get blank lines.
   assign is_record = head_valid && !head_end;
   assign is_end = head_valid && head_end;
   assign same_column = head_column == line_column;
   assign apply = is_record && !dropping && (same_column || fill_ready);
-  assign finish = is_end && fill_ready;
+  assign finish = is_end && fill_ready && !list_overflow;
   assign consume = (is_record && dropping) || apply || finish;
   assign fill_load = (is_record && !dropping && !same_column && fill_ready) || finish;
 
@@ -136,7 +139,7 @@ module sweep
   always_comb begin
     if (!is_end) begin
       fill_lines = {1'b0, head_column - line_column};
-    end else if (dropping || head_skip) begin
+    end else if (head_skip) begin
       fill_lines = '0;
     end else begin
       fill_lines = head_width - {1'b0, line_column};
@@ -150,6 +153,7 @@ module sweep
       dropping <= 1'b0;
       band_open <= 1'b0;
       list_overflow <= 1'b0;
+      band_end <= 1'b0;
     end else begin
       if (finish) begin
         line_column <= '0;
@@ -161,6 +165,7 @@ module sweep
         band_open <= 1'b1;
       end
       list_overflow <= apply && overflow;
+      band_end <= finish;
     end
   end
 
@@ -170,7 +175,7 @@ module sweep
   active_list u_active_list (
     .clock(clock),
     .reset_n(reset_n),
-    .clear(finish),
+    .clear(finish || list_overflow),
     .apply(apply),
     .row(head_row),
     .next_key(head_next_key),

@@ -188,6 +188,7 @@ module rotator_tb;
   longint         measure_first_beat_cycle;
   longint         measure_first_eoc_cycle;
   longint         measure_last_eoc_cycle;
+  longint         measure_eoc_cycles[$];
   longint         measure_first_sample;
   longint         measure_last_sample;
   longint         measure_beats;
@@ -271,11 +272,15 @@ module rotator_tb;
   logic [31:0] spi_reply_bits;
   int          spi_request_edges;
   bit          spi_request_pending;
+  real         spi_select_rise;
 
   // Run each frame in one process. Verilator inlines tasks at every call, so
   // the frame's timing loop lives here once and the tasks only hand it over.
+  // spi_cs_n rises one clock period after the last rising edge, or, when
+  // spi_select_rise is set, that many ns after it.
   always begin : spi_master
     realtime gap;
+    real     rise;
     wait (spi_request_pending);
     spi_reply_bits = '0;
     gap = last_cs_rise + 100.5 - $realtime;
@@ -284,6 +289,7 @@ module rotator_tb;
     end
 
     // Change MOSI after the falling edge, sample MISO just before the rising edge
+    rise = spi_select_rise >= 0.0 ? spi_select_rise : 2.0 * spi_half_period;
     spi_edge_count = 0;
     spi_mosi = spi_request_bits[31];
     spi_cs_n = 1'b0;
@@ -300,13 +306,22 @@ module rotator_tb;
       if (i == spi_request_edges - 1) begin
         -> spi_last_edge;
       end
-      #(spi_half_period);
+      if (i == spi_request_edges - 1 && rise < spi_half_period) begin
+        #(rise);
+        spi_cs_n = 1'b1;
+        last_cs_rise = $realtime;
+        #(spi_half_period - rise);
+      end else begin
+        #(spi_half_period);
+      end
       spi_sclk = 1'b0;
     end
-    #(spi_half_period);
-    spi_cs_n = 1'b1;
+    if (rise >= spi_half_period) begin
+      #(rise - spi_half_period);
+      spi_cs_n = 1'b1;
+      last_cs_rise = $realtime;
+    end
     spi_mosi = 1'b0;
-    last_cs_rise = $realtime;
     spi_request_pending = 0;
   end
 
@@ -323,6 +338,8 @@ module rotator_tb;
   // ---------------------------------------------------------------------------
 
   int bands_started;
+  int chip_bands;
+  int expected_overflow_band;
   int reset_pulses;
   real line_latency;
 
@@ -470,6 +487,7 @@ module rotator_tb;
             measure_first_eoc_cycle = core_cycles;
           end
           measure_last_eoc_cycle = core_cycles;
+          measure_eoc_cycles.push_back(core_cycles);
         end
       end
     endfunction
@@ -485,6 +503,14 @@ module rotator_tb;
         last_output_credit_edge = $realtime;
       end
     endtask
+
+    // Number a band that the chip accepts, as OVERFLOW_BAND counts them
+    static function automatic void count_band(band b);
+      if (b.list_overflow) begin
+        expected_overflow_band = chip_bands % 256;
+      end
+      chip_bands++;
+    endfunction
 
     // Expect a band's lines
     static function automatic void expect_band(band b, int band_number);
@@ -631,6 +657,7 @@ module rotator_tb;
       end
       wait_status(STATUS_LOAD_BUSY | STATUS_BIST_BUSY, 16'h0000, 3000.0, "the previous load to end");
       expect_band(b, bands_started);
+      count_band(b);
       expected_flags |= b.flags();
       write_register(ADDRESS_COMMAND, COMMAND_START);
     endtask
@@ -676,6 +703,10 @@ module rotator_tb;
       end
       if (irq !== interrupt_level(value, shadow_irq_enable)) begin
         fail($sformatf("%s: irq is %b with FLAGS %h and IRQ_ENABLE %h", what, irq, value, shadow_irq_enable));
+      end
+      if (!flags_unknown && (expected_flags & FLAG_LIST_OVERFLOW)) begin
+        expect_register(ADDRESS_OVERFLOW_BAND, 16'(expected_overflow_band), 16'hFFFF,
+                        {what, ", band of the list overflow"});
       end
       if ((value & FLAGS_MASK) != 16'h0000) begin
         write_register(ADDRESS_FLAGS, value);
@@ -852,6 +883,8 @@ module rotator_tb;
       input_accept_time = 0.0;
       beats_granted = 0;
       beats_received = 0;
+      chip_bands = 0;
+      expected_overflow_band = 0;
       reset_shadows();
       reset_has_acted = 1;
       if (ib_credit !== 1'b0) begin
@@ -878,6 +911,7 @@ module rotator_tb;
       expect_register(ADDRESS_BIST_PASS, 16'h0000, 16'hFFFF, what);
       expect_register(ADDRESS_BIST_FAIL, 16'h0000, 16'hFFFF, what);
       expect_register(ADDRESS_DEPTH, 16'(ACTIVE_DEPTH), 16'hFFFF, what);
+      expect_register(ADDRESS_OVERFLOW_BAND, 16'h0000, 16'hFFFF, what);
       if (irq !== 1'b0) begin
         fail($sformatf("%s: irq high after reset", what));
       end
@@ -896,6 +930,7 @@ module rotator_tb;
     static function automatic void check_model();
       band   b;
       beat_t expected[$];
+      string difference;
       b = new(3, 4);
       b.add_row('{3, 1});
       b.end_row();
@@ -904,6 +939,15 @@ module rotator_tb;
       expected = '{17'h10004, 17'h10005, 17'h10005, 17'h10004};
       if (b.beats != expected || b.record_count != 3 || b.block_count != 1) begin
         fail($sformatf("model self-check: %s", b.describe()));
+      end
+      if (!b.matches_pixel_rule(difference)) begin
+        fail($sformatf("model self-check: pixel rule refuses the lines at %s", difference));
+      end
+
+      // Refuse a set bit at a row beyond the band's last
+      b.beats[1].data[5] = 1'b1;
+      if (b.matches_pixel_rule(difference)) begin
+        fail("model self-check: pixel rule passes a set bit beyond the last row");
       end
     endfunction
 
@@ -929,6 +973,8 @@ module rotator_tb;
     // Last-row ink, empty columns, empty bands, right-edge runs and geometry changes
     static task automatic test_geometry();
       band b;
+      int  short_rows[2];
+      short_rows = '{48, 45};
       reset_chip();
 
       // Ink in the last row at 1,024 rows and shorter
@@ -952,6 +998,83 @@ module rotator_tb;
       end
       b.add_row('{8, 7});
       start_band(b, "ink in the last row of 16");
+
+      // Short bands inked in their last row from column 0
+      // A record in row 999 of 1,000 rows toggles row 999 alone, because row
+      // 1,000 equals the row count, so bits 8 to 15 of the last beat stay 0.
+      b = new(1000, 8);
+      for (int r = 0; r < 999; r++) begin
+        b.end_row();
+      end
+      b.add_row('{0});
+      b.evaluate();
+      if (b.beats.size() != 8 * 63) begin
+        fail($sformatf("model gives the 1,000-row band %0d beats", b.beats.size()));
+      end
+      foreach (b.beats[k]) begin
+        if (b.beats[k] != (k % 63 == 62 ? {1'b1, 16'h0080} : 17'h00000)) begin
+          fail($sformatf("model gives beat %0d of the 1,000-row band as %h", k, b.beats[k]));
+        end
+      end
+      start_band(b, "ink in the last row of 1,000 from column 0");
+      foreach (short_rows[i]) begin
+        b = new(short_rows[i], 12);
+        for (int r = 0; r < short_rows[i] - 1; r++) begin
+          if (r == short_rows[i] / 2) begin
+            b.add_row('{2, 9});
+          end else begin
+            b.end_row();
+          end
+        end
+        b.add_row('{0});
+        start_band(b, $sformatf("ink in the last row of %0d from column 0", short_rows[i]));
+      end
+
+      // End-of-row words with column numbers in ib_data, blank rows between
+      b = new(10, 50);
+      for (int r = 0; r < 4; r++) begin
+        b.end_row(16'(5 + r));
+      end
+      b.add_word(boundary_word(10));
+      b.add_word(boundary_word(20));
+      b.end_row(16'd25);
+      b.end_row(16'd15);
+      b.add_word(boundary_word(30));
+      b.add_word(boundary_word(40));
+      b.end_row(16'd35);
+      while (b.rows_written < b.rows) begin
+        b.end_row(16'hFFFF);
+      end
+      b.evaluate();
+      for (int c = 0; c < b.width; c++) begin
+        logic [15:0] due;
+        due = '0;
+        due[4] = c >= 10 && c < 20;
+        due[6] = c >= 30 && c < 40;
+        if (b.beats[c] != {1'b1, due}) begin
+          fail($sformatf("model gives column %0d of the end-of-row band as %h", c, b.beats[c]));
+        end
+      end
+      start_band(b, "rows 4 and 6 inked, row 5 blank");
+      b = new(12, 40);
+      b.end_row(16'd3);
+      for (int r = 1; r < 11; r++) begin
+        b.add_row('{r, r + 20});
+      end
+      b.end_row(16'd7);
+      b.evaluate();
+      for (int c = 0; c < b.width; c++) begin
+        logic [15:0] due;
+        due = '0;
+        for (int r = 1; r < 11; r++) begin
+          due[r] = c >= r && c < r + 20;
+        end
+        if (b.beats[c] != {1'b1, due}) begin
+          fail($sformatf("model gives column %0d of the band with blank first and last rows as %h", c,
+                         b.beats[c]));
+        end
+      end
+      start_band(b, "first and last rows blank");
 
       // Leading and trailing empty columns
       b = new(20, 300);
@@ -1099,6 +1222,27 @@ module rotator_tb;
       end
     endfunction
 
+    // Band whose list fills in column 0 and overflows at a given column,
+    // with records in later columns that the chip must drop
+    static function automatic band list_overflow_band(int rows, int width, int column);
+      band b;
+      int  record_rows[$];
+      int  record_columns[$];
+      fill_list(rows, ACTIVE_DEPTH, record_rows, record_columns);
+      record_rows.push_back(ACTIVE_DEPTH + 2);
+      record_columns.push_back(column);
+      for (int c = column + 1; c < width; c += 1 + (width - column) / 5) begin
+        record_rows.push_back(random_range(0, rows - 1));
+        record_columns.push_back(c);
+      end
+      b = records_band(rows, width, record_rows, record_columns);
+      b.evaluate();
+      if (!b.list_overflow || b.overflow_column != column) begin
+        fail($sformatf("list overflow case built wrong: %s", b.describe()));
+      end
+      return b;
+    endfunction
+
     // Active list at exactly its depth and one past it
     static task automatic test_depth();
       band b;
@@ -1140,6 +1284,8 @@ module rotator_tb;
       end
       start_band(b, "list one past its depth");
       start_band(small_band(), "band after a list overflow");
+      wait_idle(3000.0, "band after a list overflow");
+      check_flags("band after a list overflow");
 
       // Two entries over and back in one column
       record_rows.delete();
@@ -1158,6 +1304,12 @@ module rotator_tb;
       end
       start_band(b, "list over and back within one column");
       start_band(random_band(1024, 8, 0), "band after a list overflow");
+
+      // Full-width band overflowing at column 5,000, the next band loaded behind it
+      // Every column from the overflow on gets a blank line, so the next band's
+      // lines follow exactly WIDTH lines of the failed band.
+      start_band(list_overflow_band(64, MAX_WIDTH, 5000), "full width, list overflow at column 5,000");
+      start_band(random_band(64, 100, 0), "band loaded behind a list overflow");
       wait_idle(3000.0, "depth bands");
       check_flags("depth bands");
     endtask
@@ -1203,6 +1355,7 @@ module rotator_tb;
       flags_unknown = 1;
       check_flags("after the core reset");
       start_band(random_band(300, 80, 0), "band after the core reset");
+      start_band(list_overflow_band(100, 20, 7), "list overflow numbered after the core reset");
       wait_idle(3000.0, "band after the core reset");
       check_flags("band after the core reset");
 
@@ -1233,9 +1386,11 @@ module rotator_tb;
 
     // Input and output soft resets alone in mid-traffic
     static task automatic test_port_resets();
-      band   b;
-      bit    level_seen[2];
-      logic  level;
+      band    b;
+      bit     level_seen[2];
+      logic   level;
+      longint held_credit;
+      longint first_count;
       reset_chip();
 
       // Input port reset while words stream, with ib_credit high and low
@@ -1300,6 +1455,63 @@ module rotator_tb;
         wait_idle(3000.0, "band after the output port reset");
         check_flags("bands with an output port reset");
       end
+
+      // Two port resets in a row, with ob_credit toggled during each
+      // The receiver grants 64 beats for a band of 40, so the chip holds 24.
+      // It grants 40 more during the first reset and 24 during the second,
+      // while words stream in and are dropped. The next band must then get
+      // exactly the beats held, no more, and stop until credit comes.
+      grant_enabled = 0;
+      wait_output_quiet(1000.0, 100.0, "output before two port resets");
+      held_credit = beats_granted - beats_received;
+      start_band(random_band(64, 10, 0), "band of 40 beats before two port resets");
+      b = band_with_marker(random_band(64, 40, 0), 30, 1);
+      start_band(b, "band loaded through two port resets");
+      for (int i = 0; i < 16; i++) begin
+        set_output_credit_level(!ob_credit);
+      end
+      hold_words_sent = 0;
+      while (!(sender_holding && hold_words_sent > 2 * INPUT_FIFO_DEPTH
+               && expected_beats.size() == b.beats.size())) begin
+        #50.0;
+      end
+      note($sformatf("chip holds %0d beats of credit before the resets, 24 of them from this step",
+                     beats_granted - beats_received));
+      if (beats_granted - beats_received != held_credit + 24) begin
+        fail($sformatf("chip should hold %0d beats of credit", held_credit + 24));
+      end
+      for (int pass = 0; pass < 2; pass++) begin
+        write_register(ADDRESS_CONTROL, CONTROL_INPUT_RESET | CONTROL_OUTPUT_RESET);
+        #150.0;
+        output_quiet_required = 1;
+        for (int i = 0; i < (pass == 0 ? 10 : 6); i++) begin
+          set_output_credit_level(!ob_credit);
+        end
+        note($sformatf("port resets %0d of 2: ob_credit toggled %0d times in reset, chip holds %0d beats",
+                       pass + 1, pass == 0 ? 10 : 6, beats_granted - beats_received));
+        #300.0;
+        output_quiet_required = 0;
+        write_register(ADDRESS_CONTROL, 16'h0000);
+      end
+      input_accept_time = last_cs_rise + 150.0;
+      while ($realtime < input_accept_time) begin
+        #1.0;
+      end
+      sender_releases++;
+      first_count = beats_received;
+      while (beats_received == first_count && $realtime - input_accept_time < 100000.0) begin
+        #100.0;
+      end
+      wait_output_quiet(2000.0, 100.0, "band after two port resets");
+      note($sformatf("after two port resets: %0d beats granted, %0d received", beats_granted, beats_received));
+      if (beats_received != beats_granted) begin
+        fail($sformatf("after two port resets the chip sent %0d beats of the %0d granted",
+                       beats_received, beats_granted));
+      end
+      expect_register(ADDRESS_STATUS, STATUS_LINE_BUSY, STATUS_LINE_BUSY, "lines left after two port resets");
+      grant_enabled = 1;
+      wait_idle(3000.0, "band after two port resets");
+      check_flags("bands through two port resets");
     endtask
 
     // rst_n in mid-traffic with both credit levels, and first accesses after it
@@ -1316,6 +1528,7 @@ module rotator_tb;
       queue_words(b);
       bands_started++;
       expect_band(b, bands_started);
+      count_band(b);
       expected_flags |= b.flags();
       write_register(ADDRESS_ROWS, 16'(b.rows));
       write_register(ADDRESS_WIDTH, 16'(b.width));
@@ -1615,6 +1828,7 @@ module rotator_tb;
       queue_words(b);
       bands_started++;
       expect_band(b, bands_started);
+      count_band(b);
       expected_flags |= b.flags() | FLAG_START_ERROR;
       write_register(ADDRESS_ROWS, 16'(b.rows));
       write_register(ADDRESS_WIDTH, 16'(b.width));
@@ -1646,7 +1860,9 @@ module rotator_tb;
       logic [31:0] bits_in;
       int          bad_rows[3];
       int          bad_width[3];
+      real         select_rise[4];
       bad_rows = '{0, 1025, 2047};
+      select_rise = '{0.0, 5.0, 10.0, 20.0};
       bad_width = '{0, 16385, 32767};
       reset_chip();
       expect_reset_values("after rst_n");
@@ -1669,14 +1885,16 @@ module rotator_tb;
       write_register(ADDRESS_BIST_PASS, 16'hFFFF);
       write_register(ADDRESS_BIST_FAIL, 16'hFFFF);
       write_register(ADDRESS_STATUS, 16'hFFFF);
-      write_register(7'h0B, 16'hFFFF);
+      write_register(ADDRESS_OVERFLOW_BAND, 16'hFFFF);
+      write_register(7'h0C, 16'hFFFF);
       write_register(7'h7F, 16'hFFFF);
       expect_register(ADDRESS_ID, ID_VALUE, 16'hFFFF, "ID after a write");
       expect_register(ADDRESS_DEPTH, 16'(ACTIVE_DEPTH), 16'hFFFF, "DEPTH after a write");
       expect_register(ADDRESS_BIST_PASS, 16'h0000, 16'hFFFF, "BIST_PASS after a write");
       expect_register(ADDRESS_BIST_FAIL, 16'h0000, 16'hFFFF, "BIST_FAIL after a write");
       expect_register(ADDRESS_STATUS, 16'h0000, 16'hFFFF, "STATUS after a write");
-      expect_register(7'h0B, 16'h0000, 16'hFFFF, "unused address");
+      expect_register(ADDRESS_OVERFLOW_BAND, 16'h0000, 16'hFFFF, "OVERFLOW_BAND after a write");
+      expect_register(7'h0C, 16'h0000, 16'hFFFF, "unused address");
       expect_register(7'h40, 16'h0000, 16'hFFFF, "unused address");
       expect_register(7'h7F, 16'h0000, 16'hFFFF, "unused address");
       expect_register(ADDRESS_FLAGS, 16'h0000, 16'hFFFF, "FLAGS after the writes");
@@ -1689,6 +1907,38 @@ module rotator_tb;
       expect_register(ADDRESS_ROWS, 16'h0066, ROWS_MASK, "ROWS after a long frame");
       spi_frame(9, {1'b1, ADDRESS_ID, 24'h000000}, bits_in);
       expect_register(ADDRESS_ID, ID_VALUE, 16'hFFFF, "ID after a cut read");
+
+      // Writes whose spi_cs_n rises early after the last edge
+      // spi_cs_n may rise as soon as edge 24, before the core has taken the
+      // write. Each delay is tried at eight phases of clk_core, and every
+      // next frame starts 100 ns after the rise.
+      foreach (select_rise[i]) begin
+        note($sformatf("writes with spi_cs_n rising %0.0f ns after the last edge", select_rise[i]));
+        for (int phase = 0; phase < 8; phase++) begin
+          logic [15:0] rows_value;
+          logic [15:0] width_value;
+          rows_value = 16'(37 * (8 * i + phase) + 5) & ROWS_MASK;
+          width_value = 16'(613 * (8 * i + phase) + 1000) & WIDTH_MASK;
+          #101.0;
+          @(posedge clk_core);
+          #(phase * core_period / 8.0);
+          spi_select_rise = select_rise[i];
+          write_register(ADDRESS_ROWS, rows_value);
+          write_register(ADDRESS_WIDTH, width_value);
+          spi_select_rise = -1.0;
+          expect_register(ADDRESS_ROWS, rows_value, ROWS_MASK, "ROWS written with an early spi_cs_n rise");
+          expect_register(ADDRESS_WIDTH, width_value, WIDTH_MASK, "WIDTH written with an early spi_cs_n rise");
+        end
+
+        // Clear a flag and read FLAGS in the next frame
+        spi_select_rise = select_rise[i];
+        write_register(ADDRESS_ROWS, 16'h0000);
+        write_register(ADDRESS_COMMAND, COMMAND_START);
+        expected_flags |= FLAG_START_ERROR;
+        write_register(ADDRESS_FLAGS, FLAG_START_ERROR);
+        spi_select_rise = -1.0;
+        expect_register(ADDRESS_FLAGS, 16'h0000, FLAGS_MASK, "FLAGS read in the frame after a clear");
+      end
 
       // START rules and irq for START_ERROR
       write_register(ADDRESS_IRQ_ENABLE, IRQ_ENABLE_RESET);
@@ -1765,6 +2015,7 @@ module rotator_tb;
       real    slowest;
       longint bist_start_cycle;
       longint bist_cycles;
+      int     last_bucket_column;
       reset_chip();
 
       // Dense band: every column holds 64 records
@@ -1781,6 +2032,7 @@ module rotator_tb;
       measure_band = bands_started + 1;
       measure_beats = 0;
       measure_first_eoc_cycle = -1;
+      measure_eoc_cycles.delete();
       start_band(b, "dense workload");
       record_credit_edges = 1;
       toggles = load_words / CREDIT_WORDS;
@@ -1803,6 +2055,15 @@ module rotator_tb;
                      merge_rate));
       note($sformatf("sweep: %0.1f records per 1,000 core cycles, the records after the first column over the cycles between the first and last ob_eoc",
                      sweep_rate));
+
+      // Bound the merge over every bucket
+      // The first column of the last bucket can be swept only once the merge
+      // has handed over that bucket, so its line ends after every bucket of the
+      // band is merged.
+      last_bucket_column = (b.width - 1) / BUCKET_COLUMNS * BUCKET_COLUMNS;
+      note($sformatf("merge pass, all buckets: at least %0.1f records per 1,000 core cycles, all records over the cycles from the last ib_credit toggle to the ob_eoc of column %0d, the first of the last bucket",
+                     1000.0 * real'(b.record_count)
+                     / real'(measure_eoc_cycles[last_bucket_column] - load_end_cycle), last_bucket_column));
       slowest = bucket_rate;
       if (merge_rate < slowest) begin
         slowest = merge_rate;
@@ -1948,8 +2209,11 @@ module rotator_tb;
     lossy = 0;
     measure_band = -1;
     last_cs_rise = -1.0e9;
+    spi_select_rise = -1.0;
     spi_edge_count = 0;
     bands_started = 0;
+    chip_bands = 0;
+    expected_overflow_band = 0;
     bench::reset_shadows();
 
     // Clocks, mutually asynchronous
