@@ -53,6 +53,7 @@ module register_port_tb;
   logic        band_overflow = 1'b0;
   logic        width_error = 1'b0;
   logic        list_overflow = 1'b0;
+  logic        band_end = 1'b0;
   logic        band_done = 1'b0;
   logic        bist_start;
   logic        bist_busy = 1'b0;
@@ -131,6 +132,7 @@ module register_port_tb;
     .band_overflow(band_overflow),
     .width_error(width_error),
     .list_overflow(list_overflow),
+    .band_end(band_end),
     .band_done(band_done),
     .bist_start(bist_start),
     .bist_busy(bist_busy),
@@ -237,6 +239,7 @@ module register_port_tb;
   initial begin
     logic [15:0] value;
     int          starts_before;
+    int          bands_started;
     longint      strobe_cycle;
     realtime     landing_time;
 
@@ -495,6 +498,63 @@ module register_port_tb;
     bist_fail = '0;
     bist_pass = '0;
 
+    // Band numbers in OVERFLOW_BAND
+    // Bands are numbered by accepted START since rst_n. A core reset first
+    // abandons the bands started so far, so the first of the five started next
+    // is the oldest open band until band_end pulses move it on.
+    $display("registers: OVERFLOW_BAND numbering");
+    spi_write(7'h01, 16'h0001);
+    spi_write(7'h01, 16'h0000);
+    bands_started = band_starts;
+    repeat (5) spi_write(7'h04, 16'h0001);
+    expect_equal("band starts", band_starts, bands_started + 5);
+    pulse(band_end);
+    pulse(band_end);
+    pulse(list_overflow);
+    check_read(7'h0B, 16'(bands_started + 2));
+    check_read(7'h06, 16'h0002);
+    spi_write(7'h06, 16'h0002);
+    pulse(band_end);
+    check_read(7'h0B, 16'(bands_started + 2));
+    pulse(list_overflow);
+    check_read(7'h0B, 16'(bands_started + 3));
+
+    // Check the snapshot taken at spi_cs_n fall
+    fork
+      spi_read(7'h0B, value);
+      begin
+        wait (!spi_cs_n);
+        repeat (5) @(posedge clk_core);
+        pulse(band_end);
+        pulse(list_overflow);
+      end
+    join
+    expect_equal("OVERFLOW_BAND snapshot", value, 16'(bands_started + 3));
+    check_read(7'h0B, 16'(bands_started + 4));
+
+    // Check that a core reset moves the next overflow to the next band started
+    spi_write(7'h01, 16'h0001);
+    spi_write(7'h01, 16'h0000);
+    check_read(7'h0B, 16'(bands_started + 4));
+    spi_write(7'h04, 16'h0001);
+    pulse(list_overflow);
+    check_read(7'h0B, 16'(bands_started + 5));
+    spi_write(7'h04, 16'h0001);
+    pulse(band_end);
+    pulse(list_overflow);
+    check_read(7'h0B, 16'(bands_started + 6));
+
+    // Wrap the band number past 255
+    while (band_starts < 260) begin
+      spi_write(7'h04, 16'h0001);
+      pulse(band_end);
+    end
+    pulse(list_overflow);
+    check_read(7'h0B, 16'd3);
+    check_read(7'h06, 16'h0002);
+    spi_write(7'h06, 16'h003F);
+    check_read(7'h06, 16'h0000);
+
     // Reset in mid-frame, then the first access
     $display("registers: rst_n in mid-frame");
     spi_write(7'h02, 16'd77);
@@ -508,6 +568,16 @@ module register_port_tb;
     check_read(7'h02, 16'd1024);
     check_read(7'h07, 16'h0003);
     check_read(7'h08, 16'h0000);
+    check_read(7'h0B, 16'h0000);
+
+    // Check that rst_n restarts the band numbers
+    $display("registers: OVERFLOW_BAND after rst_n");
+    spi_write(7'h04, 16'h0001);
+    spi_write(7'h04, 16'h0001);
+    pulse(band_end);
+    pulse(list_overflow);
+    check_read(7'h0B, 16'd1);
+    spi_write(7'h06, 16'h003F);
 
     // First access after a soft reset ends
     $display("registers: access in the frame after each soft reset");

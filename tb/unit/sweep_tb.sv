@@ -39,6 +39,7 @@ module sweep_tb;
   logic        line_end;
   logic        line_single;
   logic        list_overflow;
+  logic        band_ended;
   logic        band_done;
   logic        line_busy;
 
@@ -46,14 +47,20 @@ module sweep_tb;
   word_t   expected[$];
   record_t band_records[$];
   longint  band_words_end[$];
+  longint  band_lines_end[$];
+  bit      band_overflowed[$];
   int      band_rows;
   int      band_width;
   int      bands_queued = 0;
   int      bands_done = 0;
   longint  words_queued = 0;
   longint  words_taken = 0;
+  longint  lines_queued = 0;
+  longint  lines_taken = 0;
   int      overflows_expected = 0;
   int      overflows_seen = 0;
+  int      band_overflows_seen = 0;
+  int      bands_ended = 0;
   int      records_open = 0;
   int      ends_taken = 0;
   int      errors = 0;
@@ -84,6 +91,7 @@ module sweep_tb;
     .line_end(line_end),
     .line_single(line_single),
     .list_overflow(list_overflow),
+    .band_end(band_ended),
     .band_done(band_done),
     .line_busy(line_busy)
   );
@@ -144,11 +152,21 @@ module sweep_tb;
       expected.push_back(word);
       words_queued++;
     end
+    lines_queued++;
+  endfunction
+
+  // Queue the line of a column that an active-list overflow blanks
+  function automatic void expect_blank_line(int rows);
+    bit blank[];
+    blank = new[rows];
+    expect_line(blank, rows);
   endfunction
 
   // Sort the band's records by column, keeping rows ascending, and queue the items
   // The expected lines follow the pixel rule directly: a pixel is the parity of the
-  // boundaries in its row at or left of its column.
+  // boundaries in its row at or left of its column. From the column of an
+  // active-list overflow on, every line is blank, so a swept band always gives
+  // exactly its width in lines.
   function automatic void band_end(bit skip = 1'b0);
     record_t sorted[$];
     bit pixel[];
@@ -190,7 +208,7 @@ module sweep_tb;
     overflowed = 1'b0;
     peak = 0;
     overflow_column = -1;
-    for (int c = 0; c < band_width && !skip && !overflowed; c++) begin
+    for (int c = 0; c < band_width && !skip; c++) begin
       while (next < sorted.size() && sorted[next].column == c && !overflowed) begin
         int entries;
         pixel[sorted[next].row] = !pixel[sorted[next].row];
@@ -205,11 +223,15 @@ module sweep_tb;
         end
         next++;
       end
-      if (!overflowed) begin
+      if (overflowed) begin
+        expect_blank_line(band_rows);
+      end else begin
         expect_line(pixel, band_rows);
       end
     end
     band_words_end.push_back(words_queued);
+    band_lines_end.push_back(lines_queued);
+    band_overflowed.push_back(overflowed);
     if (verbose) begin
       string outcome;
       outcome = "";
@@ -272,6 +294,8 @@ module sweep_tb;
   end
 
   // Check the line words, band order, busy flag and overflow pulses
+  // Each list overflow must come before the band_end of its own band, because
+  // the register bank numbers the overflowing band by counting band_end pulses.
   always @(posedge clock) begin
     if (reset_n) begin
       line_ready <= $urandom_range(99) >= line_stall_percent;
@@ -282,12 +306,34 @@ module sweep_tb;
         records_open = item_end ? 0 : records_open + 1;
         ends_taken += item_end;
       end
+      if (list_overflow) begin
+        band_overflows_seen++;
+      end
+      if (band_ended) begin
+        if (bands_ended >= ends_taken) begin
+          fail("band_end before the band's end item was taken");
+        end else if (band_overflows_seen != int'(band_overflowed[bands_ended])) begin
+          fail($sformatf("band_end of band %0d after %0d list overflows, expected %0d",
+                         bands_ended, band_overflows_seen, band_overflowed[bands_ended]));
+        end
+        band_overflows_seen = 0;
+        bands_ended++;
+      end
       if (band_done) begin
         if (bands_done >= band_words_end.size()) begin
           fail("band_done with no band pending");
-        end else if (words_taken != band_words_end[bands_done]) begin
-          fail($sformatf("band_done of band %0d after %0d words, expected after %0d",
-                         bands_done, words_taken, band_words_end[bands_done]));
+        end else begin
+          if (bands_done >= bands_ended) begin
+            fail($sformatf("band_done of band %0d before its band_end", bands_done));
+          end
+          if (words_taken != band_words_end[bands_done]) begin
+            fail($sformatf("band_done of band %0d after %0d words, expected after %0d",
+                           bands_done, words_taken, band_words_end[bands_done]));
+          end
+          if (lines_taken != band_lines_end[bands_done]) begin
+            fail($sformatf("band_done of band %0d after %0d lines, expected after %0d",
+                           bands_done, lines_taken, band_lines_end[bands_done]));
+          end
         end
         bands_done++;
       end
@@ -303,6 +349,7 @@ module sweep_tb;
           end
         end
         words_taken++;
+        lines_taken += line_end;
       end
       if (list_overflow) begin
         overflows_seen++;
@@ -328,8 +375,14 @@ module sweep_tb;
     if (overflows_seen != overflows_expected) begin
       fail($sformatf("%s: %0d list overflows, expected %0d", name, overflows_seen, overflows_expected));
     end
-    $display("%s: %0d bands, %0d words checked, %0d overflows, %0d errors so far",
-             name, bands_done, words_taken, overflows_seen, errors);
+    if (bands_ended != bands_queued) begin
+      fail($sformatf("%s: %0d band_end pulses, expected %0d", name, bands_ended, bands_queued));
+    end
+    if (lines_taken != lines_queued) begin
+      fail($sformatf("%s: %0d lines, expected %0d", name, lines_taken, lines_queued));
+    end
+    $display("%s: %0d bands, %0d lines and %0d words checked, %0d overflows, %0d errors so far",
+             name, bands_done, lines_taken, words_taken, overflows_seen, errors);
   endtask
 
   // Edges of the band shape
@@ -430,11 +483,43 @@ module sweep_tb;
     add_record(600, 1);
     band_end();
 
+    // An overflow in the first column blanks every line, and later records are discarded
+    band_begin(1024, 10);
+    fill_list(0, ACTIVE_DEPTH + 1, 1024);
+    add_record(300, 3);
+    add_record(301, 9);
+    band_end();
+
     // A band after an overflow starts from an empty list
     band_begin(1024, 4);
     add_record(2, 1);
     band_end();
     drain("depth");
+
+    // Send the band end right behind an overflow in the last column
+    // In the short bands the fill is ready at once, so the band end would take
+    // its snapshot while the list clears if the sweep did not hold it back.
+    item_gap_percent = 0;
+    line_stall_percent = 0;
+    band_begin(1024, 7);
+    add_record(700, 2);
+    fill_list(6, ACTIVE_DEPTH - 1, 1024);
+    band_end();
+    band_begin(64, 5);
+    add_record(50, 1);
+    fill_list(4, ACTIVE_DEPTH - 1, 64);
+    band_end();
+    band_begin(64, 5);
+    fill_list(3, ACTIVE_DEPTH + 1, 64);
+    add_record(10, 4);
+    band_end();
+    band_begin(64, 3);
+    add_record(20, 0);
+    add_record(63, 2);
+    band_end();
+    drain("depth at full speed");
+    item_gap_percent = 20;
+    line_stall_percent = 20;
   endtask
 
   // Bands that skip their lines
