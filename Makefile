@@ -78,15 +78,69 @@ check-floorplan-fails: place
 	  echo "check-floorplan-fails: the check failed as expected"; \
 	fi
 
+# Own checks of the netlist and layout
+# Each check has a target that passes only when the check fails on a faulty
+# input from tests/cases, with the failure that the fault should cause.
+FOUR_STATE_NETLIST = $(BUILD_DIR)/final.v
+FOUR_STATE_SIM = scripts/four_state_sim --netlist $(FOUR_STATE_NETLIST)
+CHECK_SCAN = scripts/check_scan.py --chains $(REPORTS)/scan_chains.txt --order $(REPORTS)/scan_order.txt \
+  --netlist $(BUILD_DIR)/5_stitch.v
+.PHONY: four-state-sim four-state-sim-fails check-scan check-scan-fails check-floorplan-outline-fails
+
+# Control outputs known after reset, in a four-state simulation of the netlist
+four-state-sim: final
+	@$(FOUR_STATE_SIM) --work build/four_state_sim
+
+four-state-sim-fails: final
+	@mkdir -p build/four_state_sim_broken
+	@if $(FOUR_STATE_SIM) --work build/four_state_sim_broken --change tests/cases/four_state_undriven_valid.sed \
+	    | tee build/four_state_sim_broken/run.log; then \
+	  echo "four-state-sim-fails: the simulation passed a netlist with an undriven ob_valid flop"; exit 1; \
+	elif ! grep -q "^FAIL: ob_valid" build/four_state_sim_broken/run.log; then \
+	  echo "four-state-sim-fails: the simulation failed, but not on ob_valid"; exit 1; \
+	else \
+	  echo "four-state-sim-fails: the simulation failed on ob_valid as expected"; \
+	fi
+
+# Scan chain count, balance, ends and coverage
+check-scan: stitch
+	@$(CHECK_SCAN)
+
+check-scan-fails: stitch
+	@mkdir -p build/check_scan_broken
+	@for case in "scan_unbalanced:FAIL: lengths" "scan_ends_on_synchronizer:FAIL: chain 7 ends on"; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  if $(CHECK_SCAN) --order-change tests/cases/$$name.sed | tee build/check_scan_broken/$$name.log; then \
+	    echo "check-scan-fails: the check passed $$name"; exit 1; \
+	  elif ! grep -q "^$$expected" build/check_scan_broken/$$name.log; then \
+	    echo "check-scan-fails: the check failed on $$name, but without \"$$expected\""; exit 1; \
+	  else \
+	    echo "check-scan-fails: the check failed on $$name as expected"; \
+	  fi; \
+	done
+
+# Show the floorplan check failing on a die taller than its derivation
+check-floorplan-outline-fails: place
+	@mkdir -p build/check_floorplan_outline
+	@if CHECK_CHANGES=$(CURDIR)/tests/cases/floorplan_taller_die.tcl \
+	    $(OPENROAD) scripts/check_floorplan.tcl | grep -v "^\[INFO ODB" | tee build/check_floorplan_outline/run.log; then \
+	  echo "check-floorplan-outline-fails: the check passed a faulty outline"; exit 1; \
+	elif ! grep -q "^FAIL: die height" build/check_floorplan_outline/run.log; then \
+	  echo "check-floorplan-outline-fails: the check failed, but not on the die height"; exit 1; \
+	else \
+	  echo "check-floorplan-outline-fails: the check failed on the die height as expected"; \
+	fi
+
 # Constraints and taps on the placed design
 signoff-early: place
 	signoff run signoff/rotator.toml --early $(BUILD_DIR)/5_place.odb
 
-# Testbench and mutants through the sign-off command
+# Testbench, mutants and coverage through the sign-off command
 bench:
-	signoff run signoff/rotator.toml --only lock,design,bench,mutants --out $(abspath build/signoff/bench)
+	signoff run signoff/rotator.toml --only lock,design,bench,mutants,coverage --out $(abspath build/signoff/bench)
 
-ci: bench place signoff-early check-floorplan check-floorplan-fails
+ci: bench place signoff-early check-floorplan check-floorplan-fails check-floorplan-outline-fails \
+  check-scan check-scan-fails
 
 # Clock trees, routing and their reports
 # These stages run on eight threads, a count fixed so that runs repeat.
@@ -96,9 +150,9 @@ OPENROAD_ROUTE = openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit
 .PHONY: cts route
 
 # Clock trees and timing repair
-cts: place
+cts: stitch
 	@$(STAGE) $(STAMPS)/cts $(BUILD_DIR)/6_cts.odb $(LOGS)/6_cts.log \
-	  "$(STAMPS)/place flow/cts.tcl $(COMMON)" $(OPENROAD_ROUTE) flow/cts.tcl
+	  "$(STAMPS)/stitch flow/cts.tcl $(COMMON)" $(OPENROAD_ROUTE) flow/cts.tcl
 	@$(MAKE) --no-print-directory stage-report STAGE_NAME=6_cts
 
 # Global and detailed routing
@@ -132,13 +186,65 @@ stitch: place
 	  openroad -threads $(SCAN_THREADS) -no_init -no_splash -exit flow/stitch.tcl
 	@cat $(REPORTS)/scan_chains.txt
 
-# Shift through every chain, then show the check failing on a broken chain
-SCAN_SIM = scripts/scan_shift --netlist $(BUILD_DIR)/5_stitch.v --chains $(REPORTS)/scan_chains.txt \
+# Shift through every chain of the final netlist, then show the check failing
+# on a broken chain
+SCAN_SIM = scripts/scan_shift --netlist $(BUILD_DIR)/final.v --chains $(REPORTS)/scan_chains.txt \
   --order $(REPORTS)/scan_order.txt --threads $(SCAN_THREADS)
-scan-sim: stitch
+scan-sim: final
 	@$(SCAN_SIM) --work $(BUILD_DIR)/scan_shift
 	@if $(SCAN_SIM) --work $(BUILD_DIR)/scan_shift_broken --break-chain 3; then \
 	  echo "scan-sim: the simulation passed a broken chain"; exit 1; \
 	else \
 	  echo "scan-sim: the simulation failed on a broken chain as expected"; \
 	fi
+
+# Timing repair on the routed database
+.PHONY: eco final gds
+eco: route
+	@$(STAGE) $(STAMPS)/eco $(BUILD_DIR)/9_eco.odb $(LOGS)/9_eco.log \
+	  "$(STAMPS)/route flow/eco.tcl $(COMMON)" $(OPENROAD_ROUTE) flow/eco.tcl
+
+# Final database, netlist and extracted wires, and their timing
+final: eco
+	@$(STAGE) $(STAMPS)/final $(BUILD_DIR)/final.odb $(LOGS)/final.log \
+	  "$(STAMPS)/eco flow/final.tcl $(COMMON)" $(OPENROAD_ROUTE) flow/final.tcl
+	@$(MAKE) --no-print-directory stage-report STAGE_NAME=final
+
+# Layout with seal ring and fill
+# The SRAM views name bit-cell frames that hold no shapes, as the platform's
+# GDS_ALLOW_EMPTY also allows. The kit's seal ring script takes the die's
+# height as its width. Its fill script runs without its Activ and GatPoly
+# step, which does not end in reasonable time on a die of this size, and an
+# own tiled fill takes those two layers.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+GDS_INPUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+  $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(foreach macro,$(EDGE_MACRO) $(LINK_MACRO) $(TABLE_MACRO),$(SRAM_DIR)/gds/$(macro).gds)
+EMPTY_CELLS = RM_IHPSG13_.P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+gds: final
+	@$(STAGE) $(STAMPS)/gds_merge $(BUILD_DIR)/final_merged.gds $(LOGS)/gds_merge.log \
+	  "$(STAMPS)/final" sh -c '\
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	    --output $(BUILD_DIR)/objects/klayout.lyt --reference-dir $(BUILD_DIR) \
+	    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
+	    --map-files $(PLATFORM_DIR)/sg13g2.map && \
+	  GDS_ALLOW_EMPTY="$(EMPTY_CELLS)" klayout -zz -rd design_name=rotator -rd in_def=$(BUILD_DIR)/final.def \
+	    -rd in_files="$(GDS_INPUTS)" -rd seal_file="" -rd out_file=$(BUILD_DIR)/final_merged.gds \
+	    -rd tech_file=$(BUILD_DIR)/objects/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py'
+	@$(STAGE) $(STAMPS)/gds_seal $(BUILD_DIR)/final_sealed.gds $(LOGS)/gds_seal.log \
+	  "$(STAMPS)/gds_merge" sh -c '\
+	  set -- $$(awk "/^DIEAREA/ {print \$$7 / 1000, \$$8 / 1000}" $(BUILD_DIR)/final.def) && \
+	  echo "seal ring around a die of $$1 by $$2 um" && \
+	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$2 -rd height=$$1 \
+	    -rd input=$(BUILD_DIR)/final_merged.gds -rd output=$(BUILD_DIR)/final_sealed.gds'
+	@$(STAGE) $(STAMPS)/gds_front_end $(BUILD_DIR)/final_front_end.gds $(LOGS)/gds_front_end.log \
+	  "$(STAMPS)/gds_seal scripts/fill_front_end.py" klayout -b -r scripts/fill_front_end.py \
+	    -rd input=$(BUILD_DIR)/final_sealed.gds -rd output=$(BUILD_DIR)/final_front_end.gds
+	@$(STAGE) $(STAMPS)/gds_fill $(BUILD_DIR)/final_filled.gds $(LOGS)/gds_fill.log \
+	  "$(STAMPS)/gds_front_end" $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ \
+	    -rd output_file=$(BUILD_DIR)/final_filled.gds $(BUILD_DIR)/final_front_end.gds
+	@$(STAGE) $(STAMPS)/gds $(BUILD_DIR)/final.gds $(LOGS)/gds.log \
+	  "$(STAMPS)/gds_fill scripts/flatten_extras.py" klayout -b -r scripts/flatten_extras.py \
+	    -rd placed=$(BUILD_DIR)/final_merged.gds -rd filled=$(BUILD_DIR)/final_filled.gds \
+	    -rd output=$(BUILD_DIR)/final.gds

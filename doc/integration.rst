@@ -624,9 +624,9 @@ every input 10 to 20 ns after the rising edge of ``clk_core`` at the pins, and
 strobes every output 20 ns before the next rising edge.
 
 The flops are replaced by scan flops after the floorplan, and the chains are
-stitched after placement in the order of placement (run stitch-1). Chain *i*
-runs from ``ib_data[i]`` to ``ob_data[i]``, and every chain holds 983 flops, so
-a full shift takes 983 cycles of ``clk_core``.
+stitched after placement in the order of placement (run stitch-2). Chain *i*
+runs from ``ib_data[i]`` to ``ob_data[i]``. Chain 0 holds 988 flops and the
+others 987, so a full shift takes 988 cycles of ``clk_core``.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -637,15 +637,20 @@ a full shift takes 983 cycles of ``clk_core``.
      - Scan output
      - Flops
      - Clock domains, in chain order
-   * - 0 to 6
-     - ``ib_data[0]`` to ``ib_data[6]``
-     - ``ob_data[0]`` to ``ob_data[6]``
-     - 983 each
+   * - 0
+     - ``ib_data[0]``
+     - ``ob_data[0]``
+     - 988
+     - ``clk_core``
+   * - 1 to 6
+     - ``ib_data[1]`` to ``ib_data[6]``
+     - ``ob_data[1]`` to ``ob_data[6]``
+     - 987 each
      - ``clk_core``
    * - 7
      - ``ib_data[7]``
      - ``ob_data[7]``
-     - 983
+     - 987
      - ``spi_sclk``, ``clk_core``, ``ib_clk``, ``ob_clk_src``, with a lockup
        latch at each of the three changes
 

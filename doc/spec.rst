@@ -745,11 +745,28 @@ path.
      - about 0.2
      - about 0.45
 
-The padding is sized at the fast corner and grows by the delay cells' ratio of
-slow to fast delay, about 2.2, at the slow corner. The setup margin of about
-0.45 ns is the tightest budget at the pins. The launch flops and the ``ob_clk``
-driver must therefore sit in the port strip on one branch of the ``ob_clk_src``
-tree, and the padding must be no larger than the fast corner needs.
+The table was the plan. The routed design shows that the plan does not hold.
+Each bit's rising and falling edges through the pad differ by 0.2 to 0.35 ns,
+the bits spread by up to 0.5 ns along the pad row, and the derates apply to the
+whole of each path, so the data change from 0.27 to 2.66 ns after ``ob_clk`` at
+the slow corner and from −0.09 to 1.42 ns at the fast corner before any padding
+(run grt-4). The fast corner needs at least 1.14 ns more, derated, and the slow
+corner allows at most 2.04 ns more. A delay in the data path grows by the
+cells' ratio of slow to fast delay, which is 2.2 to 2.4 for the kit's buffers
+and delay cells at these slews, so padding that lifts the fast corner pushes the
+slow corner's latest change about 0.9 ns past the window.
+
+Launching on the falling edge of ``ob_clk_src`` with a delay in the forwarded
+clock does not fit either. That delay would have to be 3.8 to 4.2 ns at the slow
+corner and at least 1.8 ns at the fast one, which the same ratio rules out, and
+the window would then follow the duty cycle of ``ob_clk_src``. Only a delay
+that does not scale with the corner, such as a DLL, or a change to the
+interface, such as a hold limit near 0 ns or a receiver that captures with its
+own delayed copy of ``ob_clk``, can close the window at both corners. Until that
+is decided, the output bus misses its hold limit and is listed among the open
+items. The launch flops and the ``ob_clk`` driver stay on one branch of the
+``ob_clk_src`` tree, with no padding.
+
 
 Input bus and SPI
 -----------------

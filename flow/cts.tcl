@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 set start [clock milliseconds]
-load_stage $build_dir/5_place.odb
+load_stage $build_dir/5_stitch.odb
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 set block [ord::get_db_block]
 
@@ -236,7 +236,7 @@ set_false_path -to $output_bus
 # wires.
 repair_timing -setup -setup_margin 0.2 -verbose
 report_run_time "setup repair" $start
-repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -hold -hold_margin 0.06 -verbose
 report_run_time "hold repair" $start
 
 

@@ -15,7 +15,11 @@ set_propagated_clock [all_clocks]
 set spef $build_dir/${stage}_$corner.spef
 if {[file exists $spef]} {
   read_spef $spef
-  set wires "parasitics estimated from global routes"
+  if {$stage eq "final"} {
+    set wires "parasitics extracted from the routed wires"
+  } else {
+    set wires "parasitics estimated from global routes"
+  }
 } else {
   estimate_parasitics -placement
   set wires "parasitics estimated from placement"

@@ -95,6 +95,97 @@ dict for {edge names} $rows {
   }
 }
 
+# Check the die outline against its derivation from the south row and 53%
+# The width is the south row's pads, the fillers beside its supply pads, two
+# corners and the 140 um ring offset at both ends, rounded up to whole sites.
+# The core height holds the starting cell and macro area at 53%, rounded up to
+# whole rows, and the core is as far from the top and right edges as from the
+# bottom and left ones.
+if {[info exists ::env(OUTLINE_DATABASE)]} {
+  puts "reading $::env(OUTLINE_DATABASE) for the outline"
+  set outline_db [odb::dbDatabase_create]
+  odb::read_db $outline_db $::env(OUTLINE_DATABASE)
+  set outline_block [[$outline_db getChip] getBlock]
+} else {
+  set outline_block $block
+}
+set outline_die [$outline_block getDieArea]
+set outline_core [$outline_block getCoreArea]
+set grid [[[$outline_block getDataBase] getTech] getManufacturingGrid]
+set site [[lindex [$outline_block getRows] 0] getSite]
+set ring_offset [expr {round(140.0 * $dbu)}]
+
+# Collect the south row
+set south_bottom ""
+foreach inst [$outline_block getInsts] {
+  if {[string match "sg13g2_IOPad*" [[$inst getMaster] getName]]} {
+    set bottom [[$inst getBBox] yMin]
+    if {$south_bottom eq "" || $bottom < $south_bottom} {
+      set south_bottom $bottom
+    }
+  }
+}
+set south_cells {}
+foreach inst [$outline_block getInsts] {
+  set box [$inst getBBox]
+  if {[regexp {^sg13g2_(IOPad|Filler|Corner)} [[$inst getMaster] getName]] && [$box yMin] == $south_bottom} {
+    lappend south_cells [list [$box xMin] [$box xMax] [[$inst getMaster] getName]]
+  }
+}
+set south_cells [lsort -integer -index 0 $south_cells]
+
+# Add up the pads, the corners and the fillers that touch a supply pad
+set supply_pattern {^sg13g2_IOPad(IO)?V(dd|ss)$}
+set span [expr {2 * $ring_offset}]
+set counts [dict create pads 0 fillers 0 corners 0]
+for {set index 0} {$index < [llength $south_cells]} {incr index} {
+  lassign [lindex $south_cells $index] left right master
+  switch -glob $master {
+    sg13g2_IOPad* { dict incr counts pads }
+    sg13g2_Corner { dict incr counts corners }
+    sg13g2_Filler* {
+      set neighbours [list [lindex $south_cells $index-1] [lindex $south_cells $index+1]]
+      set beside_supply 0
+      foreach neighbour $neighbours {
+        lassign $neighbour neighbour_left neighbour_right neighbour_master
+        if {[regexp $supply_pattern $neighbour_master] && ($neighbour_right == $left || $neighbour_left == $right)} {
+          set beside_supply 1
+        }
+      }
+      if {!$beside_supply} {
+        continue
+      }
+      dict incr counts fillers
+    }
+  }
+  incr span [expr {$right - $left}]
+}
+set site_width [$site getWidth]
+set derived_width [expr {($span + $site_width - 1) / $site_width * $site_width}]
+puts [format "south row: %d pads, %d supply fillers, %d corners, %.2f um with the ring offsets" \
+  [dict get $counts pads] [dict get $counts fillers] [dict get $counts corners] [expr {double($span) / $dbu}]]
+check {[dict get $counts pads] == 50 && [dict get $counts corners] == 2} \
+  "south row of 50 pads between 2 corners, found [dict get $counts pads] and [dict get $counts corners]"
+check {abs([$outline_die dx] - $derived_width) <= $grid} [format "die width %.3f um, derived %.3f um from the south row" \
+  [expr {double([$outline_die dx]) / $dbu}] [expr {double($derived_width) / $dbu}]]
+
+# Derive the height from the starting area
+set row_height [$site getHeight]
+set core_width [expr {double([$outline_core dx]) / $dbu}]
+set rows [expr {int(ceil($used / 0.53 / $core_width / ($row_height / double($dbu))))}]
+set derived_core_height [expr {$rows * $row_height}]
+set inset_x [expr {[$outline_core xMin] - [$outline_die xMin]}]
+set inset_y [expr {[$outline_core yMin] - [$outline_die yMin]}]
+set derived_height [expr {$derived_core_height + 2 * $inset_y}]
+check {abs([$outline_die dy] - $derived_height) <= $grid} \
+  [format "die height %.3f um, derived %.3f um from %.0f um2 at 53%% on a core %.2f um wide (%d rows)" \
+    [expr {double([$outline_die dy]) / $dbu}] [expr {double($derived_height) / $dbu}] $used $core_width $rows]
+check {abs([$outline_die xMax] - [$outline_core xMax] - $inset_x) <= $grid &&
+       abs([$outline_die yMax] - [$outline_core yMax] - $inset_y) <= $grid} \
+  [format "core centred in the die, %.3f and %.3f um from the west and east edges, %.3f and %.3f um from the south and north" \
+    [expr {double($inset_x) / $dbu}] [expr {double([$outline_die xMax] - [$outline_core xMax]) / $dbu}] \
+    [expr {double($inset_y) / $dbu}] [expr {double([$outline_die yMax] - [$outline_core yMax]) / $dbu}]]
+
 # Check macro orientations and pin sides
 set expected [dict create \
   u_edge_h0_m0 {R0 south west} u_edge_h0_m1 {R0 south west} \

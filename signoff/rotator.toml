@@ -4,10 +4,14 @@ include = "signoff/rotator.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; -D build=... judges another
+[vars]
+build = "build/rotator"
+
 [files]
-synth = "build/rotator/1_2_yosys.v"
-odb = "build/rotator/final.odb"
-gds = "build/rotator/final.gds"
+synth = "$build/1_2_yosys.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # Corners, with the pads' Liberty beside the kit's cells
 [[corner]]
@@ -153,3 +157,8 @@ reason = "The tester holds test_mode and scan_en for a whole test, and both are 
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "The flow replaces the flops by scan flops and stitches the chains after synthesis. In functional use scan_en and test_mode are held low."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches (sg13g2_dllrq_1, reset tied high) where a scan chain passes from one clock tree to another, as the Band rotator integration notes describe under Scan."

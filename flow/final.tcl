@@ -1,0 +1,32 @@
+# Final database, netlist and extracted wires
+
+source [file dirname [info script]]/common.tcl
+set start [clock milliseconds]
+set ::clock_tree_built 1
+load_stage $build_dir/9_eco.odb
+set_propagated_clock [all_clocks]
+
+# Check the routed database
+check_placement -verbose
+set antenna_nets [check_antennas -report_file $build_dir/reports/final_antennas.rpt]
+puts "nets over the antenna rules: $antenna_nets"
+
+# Write the database and views before extraction
+# Extraction drops the router's patches, so the database is written first.
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_sdc $build_dir/final.sdc
+write_verilog -remove_cells {sg13g2_Corner sg13g2_Filler* bondpad_* sg13g2_fill_* sg13g2_antennanp} \
+  $build_dir/final.v
+write_verilog -include_pwr_gnd $build_dir/final_power.v
+report_run_time "final views" $start
+
+# Extract the routed wires
+# The platform's rules are nominal, and both corners take the same parasitics.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner {slow fast} {
+  file copy -force $build_dir/final.spef $build_dir/final_$corner.spef
+}
+report_run_time "extraction" $start
