@@ -248,3 +248,10 @@ gds: final
 	  "$(STAMPS)/gds_fill scripts/flatten_extras.py" klayout -b -r scripts/flatten_extras.py \
 	    -rd placed=$(BUILD_DIR)/final_merged.gds -rd filled=$(BUILD_DIR)/final_filled.gds \
 	    -rd output=$(BUILD_DIR)/final.gds
+
+# Layout picture of the final GDS
+.PHONY: layout-picture
+layout-picture: gds
+	@$(STAGE) $(STAMPS)/layout_picture $(BUILD_DIR)/final.png $(LOGS)/layout_picture.log \
+	  "$(STAMPS)/gds scripts/layout_picture.py" klayout -b -r scripts/layout_picture.py \
+	    -rd gds=$(BUILD_DIR)/final.gds -rd output=$(BUILD_DIR)/final.png

@@ -748,13 +748,13 @@ path.
 The table was the plan. The routed design shows that the plan does not hold.
 Each bit's rising and falling edges through the pad differ by 0.2 to 0.35 ns,
 the bits spread by up to 0.5 ns along the pad row, and the derates apply to the
-whole of each path, so the data change from 0.27 to 2.66 ns after ``ob_clk`` at
-the slow corner and from −0.09 to 1.42 ns at the fast corner before any padding
-(run grt-4). The fast corner needs at least 1.14 ns more, derated, and the slow
-corner allows at most 2.04 ns more. A delay in the data path grows by the
+whole of each path, so the data change from 0.18 to 2.50 ns after ``ob_clk`` at
+the slow corner and from −0.12 to 1.07 ns at the fast corner before any padding
+(run final-1, on extracted wires). The fast corner needs at least 1.17 ns more,
+and the slow corner allows at most 2.20 ns more. A delay in the data path grows by the
 cells' ratio of slow to fast delay, which is 2.2 to 2.4 for the kit's buffers
 and delay cells at these slews, so padding that lifts the fast corner pushes the
-slow corner's latest change about 0.9 ns past the window.
+slow corner's latest change 0.7 to 0.9 ns past the window.
 
 Launching on the falling edge of ``ob_clk_src`` with a delay in the forwarded
 clock does not fit either. That delay would have to be 3.8 to 4.2 ns at the slow
