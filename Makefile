@@ -119,6 +119,26 @@ check-scan-fails: stitch
 	  fi; \
 	done
 
+# Current density of the supply grid and pad connections, from the IR check's
+# current files
+CURRENT_DIR = build/signoff/rotator/ir
+CURRENT_DENSITY_OPTIONS = --nets VDD,VSS --def $(BUILD_DIR)/final.def \
+  --lef $(IHP_DIR)/lef/sg13g2_tech.lef $(IHP_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+.PHONY: check-current-density check-current-density-fails
+
+check-current-density: final
+	@scripts/check_current_density $(CURRENT_DIR) $(CURRENT_DENSITY_OPTIONS)
+
+check-current-density-fails: final
+	@tests/cases/current_density_overload.sh $(CURRENT_DIR) build/check_current_density_broken
+	@if scripts/check_current_density build/check_current_density_broken $(CURRENT_DENSITY_OPTIONS) | tee build/check_current_density_broken/run.log; then \
+	  echo "check-current-density-fails: the check passed an overloaded Metal5 wire"; exit 1; \
+	elif ! grep -q "^FAIL: VSS Metal5 wire at" build/check_current_density_broken/run.log; then \
+	  echo "check-current-density-fails: the check failed, but not on the Metal5 wire"; exit 1; \
+	else \
+	  echo "check-current-density-fails: the check failed on the Metal5 wire as expected"; \
+	fi
+
 # Show the floorplan check failing on a die taller than its derivation
 check-floorplan-outline-fails: place
 	@mkdir -p build/check_floorplan_outline

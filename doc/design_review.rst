@@ -158,7 +158,8 @@ status means that the covering flow run or report has not been recorded here.
        board load as the reason in the sign-off configuration, and the window is
        budgeted at both corners.
      - Placed and routed timing of the output bus in every mode at both corners
-     - Missed, hold short by 0.88 ns slow and 1.20 ns fast after global route (run grt-3)
+     - Missed, hold short by 0.75 ns slow and 1.14 ns fast at sign-off (run
+       signoff-1); no padding fits both corners
    * - R15
      - minor
      - A macro's ``VDD!`` pins reach only 38.8 µm from its pin edge, so a regular
@@ -275,3 +276,18 @@ output port reset reaches the port one ``ob_clk_src`` cycle later. The port
 cannot tell this from the pins, because the interface leaves the landing of a
 soft-reset write open by several core cycles, and in test mode the synchronizer
 is bypassed. No bench run catches it, and the mutant bars are met without it.
+
+The routed design misses setup at the slow corner. The clock tree and global
+route stages met timing on their estimates, but after detailed routing a few
+hundred nets, most of them single loads of drive-1 gates in the sweep and the
+merge pass, came out up to twice as long as their global routes. The ECO stage
+repairs them on extracted wires and then routes every signal net again, because
+incremental routing of the changed nets failed (run eco-1), and the fresh route
+detours elsewhere. The result is −0.505 ns on the flow's nominal extraction and
+−1.310 ns at sign-off (run signoff-1), whose slow corner takes 1.12 times the
+nominal capacitance.
+
+The Activ and GatPoly densities clear the kit's global limits by only 0.3 and
+0.1 points (run final-1). Activ and GatPoly fill may not be drawn over a cell,
+and most of the core is macros and fill cells, so the fill has little room. Any
+change to the floorplan or the fill must measure them again.
