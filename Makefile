@@ -85,7 +85,8 @@ FOUR_STATE_NETLIST = $(BUILD_DIR)/final.v
 FOUR_STATE_SIM = scripts/four_state_sim --netlist $(FOUR_STATE_NETLIST)
 CHECK_SCAN = scripts/check_scan.py --chains $(REPORTS)/scan_chains.txt --order $(REPORTS)/scan_order.txt \
   --netlist $(BUILD_DIR)/5_stitch.v
-.PHONY: four-state-sim four-state-sim-fails check-scan check-scan-fails check-floorplan-outline-fails
+.PHONY: four-state-sim four-state-sim-fails check-scan check-scan-fails check-floorplan-outline-fails \
+  check-routing-layers check-routing-layers-fails
 
 # Control outputs known after reset, in a four-state simulation of the netlist
 four-state-sim: final
@@ -137,6 +138,23 @@ check-current-density-fails: final
 	  echo "check-current-density-fails: the check failed, but not on the Metal5 wire"; exit 1; \
 	else \
 	  echo "check-current-density-fails: the check failed on the Metal5 wire as expected"; \
+	fi
+
+# Signal wires on Metal1 to Metal5, and pins above them only on bond pads
+# This stands in for sign-off's top_layer item, which counts the ports'
+# terminals on the bond pads as signal wires.
+check-routing-layers: final
+	@scripts/check_routing_layers --def $(BUILD_DIR)/final.def
+
+check-routing-layers-fails: final
+	@mkdir -p build/check_routing_layers
+	@if scripts/check_routing_layers --def $(BUILD_DIR)/final.def --change tests/cases/routing_layers_topmetal.sed \
+	    --work build/check_routing_layers | tee build/check_routing_layers/run.log; then \
+	  echo "check-routing-layers-fails: the check passed signal wires on TopMetal1"; exit 1; \
+	elif ! grep -q "^FAIL: signal wires and vias above Metal5" build/check_routing_layers/run.log; then \
+	  echo "check-routing-layers-fails: the check failed, but not on the wires"; exit 1; \
+	else \
+	  echo "check-routing-layers-fails: the check failed on the wires as expected"; \
 	fi
 
 # Show the floorplan check failing on a die taller than its derivation

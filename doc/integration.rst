@@ -624,7 +624,7 @@ every input 10 to 20 ns after the rising edge of ``clk_core`` at the pins, and
 strobes every output 20 ns before the next rising edge.
 
 The flops are replaced by scan flops after the floorplan, and the chains are
-stitched after placement in the order of placement (run stitch-2). Chain *i*
+stitched after placement in the order of placement (run route-4). Chain *i*
 runs from ``ib_data[i]`` to ``ob_data[i]``. Chain 0 holds 988 flops and the
 others 987, so a full shift takes 988 cycles of ``clk_core``.
 

@@ -15,7 +15,7 @@ utilization, came out one row taller than in run place-2::
   utilisation at start: 52.9%
 
 Stitching made eight chains of 987 flops (chain 0 has 988), with the three
-lockup latches on chain 7 (run stitch-2). The clock tree stage read the
+lockup latches on chain 7. The clock tree stage read the
 stitched database for the first time. It built 1,571 buffers on ``clk_core``,
 22 to 23 levels deep, and the repair put in 36 setup and 702 hold buffers.
 Global routing ended with no overflow. The detailed route converged and two

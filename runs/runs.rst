@@ -126,14 +126,72 @@ global-route estimate after placement. DRC is not run before routing.
      - 0
      - 0 router violations, 0 antenna nets
      - 1.067 without fill
+   * - route-3
+     - 6869fab
+     - stitched database through detailed route, trial on the RTL before freeze
+     - −2.386 on extracted wires
+     - −535.1
+     - 0.024 / −0.005 at registers and macros
+     - 0
+     - 0 router violations, 0 antenna nets
+     - not measured
+   * - eco-1
+     - 6869fab
+     - incremental repair of route-3, stopped five times
+     - +0.023 on the repair's estimate
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not measured
+   * - route-4
+     - 0f1ccf7
+     - frozen RTL from synthesis through detailed route
+     - −1.937 on extracted wires
+     - not reported
+     - 0.013 / −0.057 at registers and macros
+     - 0
+     - 0 router violations, 0 antenna nets
+     - not measured
+   * - eco-2
+     - bfe1418
+     - repair on extracted wires and a fresh route
+     - +0.177 on the repair's estimate
+     - not reported
+     - 0.051 on the repair's estimate
+     - 0
+     - 0 router violations, 0 antenna nets
+     - not measured
+   * - final-1
+     - bfe1418
+     - final views, GDS with seal ring and fill, own checks
+     - −0.505 on nominal extraction
+     - −18.5
+     - 0.073 / −0.015 at registers and macros, −0.767 / −1.128 at the output bus
+     - not run
+     - not run
+     - not measured
+   * - signoff-1
+     - 5fe3325
+     - full sign-off run on final-1
+     - −1.310
+     - −389.9
+     - SIGNOFF_HOLD
+     - not run
+     - SIGNOFF_DRC
+     - SIGNOFF_AREA
 
 Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
 `place-2 <place-2.rst>`_, `stitch-1 <stitch-1.rst>`_, `cts-1 <cts-1.rst>`_, `cts-2 <cts-2.rst>`_,
 `cts-3 <cts-3.rst>`_, `grt-1 <grt-1.rst>`_, `grt-2 <grt-2.rst>`_,
-`grt-3 <grt-3.rst>`_, `route-1 <route-1.rst>`_, `route-2 <route-2.rst>`_.
+`grt-3 <grt-3.rst>`_, `route-1 <route-1.rst>`_, `route-2 <route-2.rst>`_,
+`route-3 <route-3.rst>`_, `eco-1 <eco-1.rst>`_, `route-4 <route-4.rst>`_,
+`eco-2 <eco-2.rst>`_, `final-1 <final-1.rst>`_, `signoff-1 <signoff-1.rst>`_.
 
 From cts-1 on, clocks are propagated, each corner is timed in a session of
 its own, and the rows give the slow corner's setup and both corners' hold.
 
-The clock-tree and routing runs start from the placed database of place-2, so
-they hold scan flops without stitched chains.
+The clock-tree and routing runs up to route-2 start from the placed database
+of place-2, so they hold scan flops without stitched chains. From route-3 on,
+they start from the stitched database, and from eco-1 on the slacks on routed
+wires come from extraction; the row of signoff-1 gives sign-off's own figures.

@@ -2,51 +2,90 @@
 
 The band rotator is a stand-alone chip that turns a rasterized band of up to 1,024 rows by 16,384 columns through 90 degrees. It takes each row's run boundaries on a 16-bit input bus, sorts them by column in a double-buffered edge memory, and sends one line of pixels for every column on a 16-bit output bus. It is built in IHP SG13G2 with 80 pads, 12 SRAM macros and about 32,000 cells, with the core at 85 MHz.
 
-![Placed design](runs/placed.png)
+![Final layout](runs/layout.png)
+
+The picture shows the final GDS of run final-1 (Metal3 to TopMetal2 and the
+seal ring): the eight edge-buffer macros in the four corners, the bucket tables
+and block links in the middle column, and the logic between them.
+
+## Status
+
+The RTL is frozen at commit 0f1ccf7. After freeze, an RTL change needs a
+reason from a report, a review finding or a failing test.
+
+The first full pass has reached a GDS with seal ring and fill, and
+`signoff run signoff/rotator.toml` has run in full on it (run signoff-1). The
+design is not signed off: the verdict is given in `runs/signoff-1.rst`, and
+every miss stands in `signoff/pending` with its figure. The die outline, from
+the south pad row and 53% starting utilization, is 4,790.40 by 3,054.24 µm
+(14,631,031 µm²), with a core of 4,080.00 by 2,343.60 µm.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/` (commits c5a0390 to 54b6400)
-and the bench from `make bench`. The design is routed without violations but
-not yet timed on extracted wires, and no GDS exists yet.
+Figures come from the runs recorded in `runs/` on commit 0f1ccf7 of the RTL
+(runs route-4, eco-2, final-1 and signoff-1) and from `make bench`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at the slow corner, 5% OCV, `func` and `bist`, register and macro paths | slack at least 0 | −0.463 ns after placement, +0.248 ns after the clock tree and global route | place-2, grt-3 |
-| Hold at register and macro inputs, slow and fast corners | slack at least 0 | +0.053 ns slow, +0.010 ns fast after global route | grt-3 |
-| Output bus against `ob_clk` at 10 pF | output delay 5.0 ns, hold 1.0 ns | setup met, hold misses by 0.88 ns slow and 1.20 ns fast | grt-3 |
+| Setup at the slow corner, 5% OCV, every mode, register and macro paths | slack at least 0 | −1.310 ns at sign-off, 802 endpoints | signoff-1 |
+| Hold at register and macro inputs, slow and fast corners | slack at least 0 | met at slow; −0.037 ns at fast, 4 endpoints | signoff-1 |
+| Output bus against `ob_clk` at 10 pF | output delay 5.0 ns, hold 1.0 ns | setup met; hold misses by 0.75 ns slow and 1.14 ns fast | signoff-1 |
+| Slew, capacitance and fanout | Liberty and SDC limits | 53 pins over slew and 24 over capacitance at the slow corner | signoff-1 |
 | Record throughput, dense band | `records_per_kcycle` at least 950 | 951 | `make bench`, `+test=workload` |
 | Output bus use, sparse band | `out_busy_pct` at least 95 | 100 | `make bench`, `+test=workload` |
 | Memory BIST of all 12 macros | `bist_cycles` at most 30,000 | 20,495 | `make bench`, `+test=workload` |
-| Bench runs | all twelve pass | 12 of 12 | `make bench` |
-| Mutants | 26 of 30 and 14 of 20 in control logic | passed, one survivor in control logic | `make bench` |
-| Synthesized size | about 32,000 cells | 46,304 at `ACTIVE_DEPTH` 48, buffers apart | synth-1 |
-| Starting utilization | 53% | 53.0%, die 4,790.40 by 3,050.46 µm | place-1 |
-| Scan | 8 chains, lengths within 5% | 8 chains of 983 flops, shift simulation passes, not yet in the routed database | stitch-1 |
-| Routing on Metal1 to Metal5 | no router or antenna violation | 0 and 0 | route-2 |
-| Static IR drop | 3% of the supply on each rail | not run | |
-| DRC and LVS, seal ring and fill | clean, no waiver | not run | |
+| Bench runs, mutants, coverage | all pass; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | all pass; one survivor in control logic; coverage passes | signoff-1 |
+| Gate-level simulation, equivalence, crossings, structure | pass | pass | signoff-1 |
+| Synthesized size | about 32,000 cells | 46,420 at `ACTIVE_DEPTH` 48, 4,542 of them buffers | route-4 |
+| Starting utilization | 53% | 52.9% | route-4 |
+| Scan | 8 chains, lengths within 5% | 987 and 988 flops, 0.1% apart; shift simulation passes on the final netlist | final-1 |
+| Routing on Metal1 to Metal5 | no router or antenna violation | 0 and 0 | eco-2, signoff-1 |
+| Activ and GatPoly density | at least 35% and 15% of the die | 35.3% and 15.1% | final-1 |
+| Static IR drop, DRC and LVS | see the sign-off record | | signoff-1 |
 
-Every miss stands in `signoff/pending`. The design is not signed off.
 ## Build and test
 
 You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys, Verilator 5.046, Icarus Verilog, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command. The outputs go under `build/`.
 
 | Command | Does |
 |---|---|
-| `make bench` | Runs the testbench and the mutants through sign-off's lock, design, bench and mutants checks |
+| `make bench` | Runs the testbench, the mutants and coverage through sign-off's lock, design, bench, mutants and coverage checks |
 | `make synth` | Synthesizes the chip with OpenROAD-flow-scripts |
 | `make place` | Floorplan, pad ring, macros, power grid, scan flops and placement |
+| `make stitch` | Stitches the scan chains after placement |
+| `make cts`, `make route` | Clock trees, global and detailed routing |
+| `make eco` | Repairs timing on the extracted routed wires and routes every signal net again |
+| `make final` | Writes the final database, netlist, DEF and SPEF, and times each mode and corner |
+| `make gds` | Streams the GDS and adds the seal ring and fill |
+| `make layout-picture` | Draws the final GDS into `build/rotator/final.png` |
 | `make signoff-early` | Runs sign-off's early checks on the placed design |
-| `make check-floorplan` | Holds the placed design and the flow's settings to the floorplan and scan targets |
-| `make stitch`, `make scan-sim` | Stitches the scan chains after placement and shifts a pattern through each |
-| `make cts`, `make route` | Clock trees, global and detailed routing, outside CI |
-| `make ci` | What CI runs: the bench and mutants, placement, early sign-off and the floorplan check, which is also shown failing on a flipped macro |
+| `make ci` | What CI runs: the bench, mutants and coverage, placement and stitching, early sign-off, and the floorplan and scan checks with their failing cases |
+
+Every stage keeps its database in `build/rotator/` and runs again only when the
+contents of its inputs change. The stages after placement run on eight threads,
+a count fixed so that runs repeat. From a clean folder, `make gds` takes about
+two hours, most of it in the two detailed routes and the metal fill.
+
+### Own checks
+
+Each check has a target that passes only when the check fails on a faulty input
+from `tests/cases/`.
+
+| Check | Target | Shown failing by |
+|---|---|---|
+| Floorplan, pads, macros, keep-outs, layers and starting utilization | `make check-floorplan` | `make check-floorplan-fails` (a flipped macro and swapped pads) |
+| Die outline derived from the south row and 53% utilization | `make check-floorplan` | `make check-floorplan-outline-fails` (a die one row taller) |
+| Scan chains: count, ports, balance within 5%, ends, every flop on one chain | `make check-scan` | `make check-scan-fails` (an unbalanced chain, a chain ending on a synchronizer) |
+| Scan shift through every chain of the final netlist | `make scan-sim` | the same target, on a broken chain |
+| No control output unknown after reset, four-state Icarus simulation of the final netlist | `make four-state-sim` | `make four-state-sim-fails` (an undriven `ob_valid` flop) |
+| Signal wires on Metal1 to Metal5 only, and pins above Metal5 only on bond pads; stands in for sign-off's `routing:top_layer` item, which counts the bond-pad terminals as routing | `make check-routing-layers` | `make check-routing-layers-fails` (signal wires moved to TopMetal1) |
+| DC current density of the supply grid, vias, pins and pad feed points against the technology LEF, from the IR check's current files | `make check-current-density` | `make check-current-density-fails` (one Metal5 segment at 1 A) |
 
 The README's test command is `make ci`.
 
 The benches in `tb/unit/` test single units while they are written. Neither CI
-nor sign-off runs them, and the Makefile has no target for them.
+nor sign-off runs them, and the Makefile has no target for them. All five
+passed in Verilator at commit 478d2e9, run by hand.
 
 The `signoff` command is a tool this project needs. It is installed on the build machine, is not part of this repository, and judges what the flow builds.
 
