@@ -291,3 +291,10 @@ The Activ and GatPoly densities clear the kit's global limits by only 0.3 and
 0.1 points (run final-1). Activ and GatPoly fill may not be drawn over a cell,
 and most of the core is macros and fill cells, so the fill has little room. Any
 change to the floorplan or the fill must measure them again.
+
+The floorplan abuts the two edge-buffer macros of each pair, and the kit's SRAM
+layouts are not clean side by side: sign-off's DRC finds 3,208 Metal1 spacing
+and 8 well spacing markers on the two seams (run signoff-1). The band of rows
+between the macro rows also misses the local metal and Activ densities in 800
+µm windows, because the logic there is sparse and the kit's metal fill leaves
+it thin. Both need a new floorplan or fill before the GDS is clean.

@@ -176,10 +176,10 @@ global-route estimate after placement. DRC is not run before routing.
      - full sign-off run on final-1
      - −1.310
      - −389.9
-     - SIGNOFF_HOLD
+     - met at slow, −0.037 at fast; output bus −0.751 / −1.138
      - not run
-     - SIGNOFF_DRC
-     - SIGNOFF_AREA
+     - 3,208 M1.b, 8 NW.b1, 48 density windows; LVS clean
+     - not measured
 
 Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
 `place-2 <place-2.rst>`_, `stitch-1 <stitch-1.rst>`_, `cts-1 <cts-1.rst>`_, `cts-2 <cts-2.rst>`_,

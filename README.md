@@ -41,7 +41,10 @@ Figures come from the runs recorded in `runs/` on commit 0f1ccf7 of the RTL
 | Scan | 8 chains, lengths within 5% | 987 and 988 flops, 0.1% apart; shift simulation passes on the final netlist | final-1 |
 | Routing on Metal1 to Metal5 | no router or antenna violation | 0 and 0 | eco-2, signoff-1 |
 | Activ and GatPoly density | at least 35% and 15% of the die | 35.3% and 15.1% | final-1 |
-| Static IR drop, DRC and LVS | see the sign-off record | | signoff-1 |
+| Static IR drop | 3% of the supply on each rail | 0.98% on VDD, 0.96% on VSS | signoff-1 |
+| DC current density, grid and pad connections | technology LEF limits | at most 0.65 of the limit on every matched segment; one VSS via segment unmatched, so the own check fails | signoff-1 |
+| LVS | clean | pass, 26 of 26 items | signoff-1 |
+| DRC with density rules, seal ring and fill | clean, no waiver | fails: 3,208 M1.b and 8 NW.b1 markers on the seams of abutted edge-buffer macros, 48 local density windows in the band of rows; global densities pass | signoff-1 |
 
 ## Build and test
 
