@@ -173,7 +173,7 @@ global-route estimate after placement. DRC is not run before routing.
      - not measured
    * - signoff-1
      - 5fe3325
-     - full sign-off run on final-1
+     - sign-off run on final-1, every check but drc finished
      - −1.310
      - −389.9
      - met at slow, −0.037 at fast; output bus −0.751 / −1.138

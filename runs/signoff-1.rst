@@ -1,5 +1,5 @@
-signoff-1: the first full sign-off run
-======================================
+signoff-1: the first sign-off run on the whole design
+=====================================================
 
 Run signoff-1 is ``signoff run signoff/rotator.toml --record`` at commit 5fe3325
 on the outputs of run final-1 (``build/rotator/final.odb``, ``final.gds`` and
@@ -8,8 +8,9 @@ jobs beside it, was stopped by the kernel's out-of-memory killer when
 sign-off's own process reached 25 GB; this run had the machine to itself.
 
 When this record was written the run had finished every check but ``drc``,
-whose last two flat decks (``extra0`` and ``extra4``) had run for 86 min. The
-markers below come from the decks that had finished. No verdict line exists yet.
+whose last two flat decks (``extra0`` and ``extra4``) had run for over two hours. The
+markers below come from the decks that had finished. No verdict line exists yet, and ``--record`` has not written
+``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1

@@ -14,9 +14,11 @@ The RTL is frozen at commit 0f1ccf7. After freeze, an RTL change needs a
 reason from a report, a review finding or a failing test.
 
 The first full pass has reached a GDS with seal ring and fill, and
-`signoff run signoff/rotator.toml` has run in full on it (run signoff-1). The
-design is not signed off: the verdict is given in `runs/signoff-1.rst`, and
-every miss stands in `signoff/pending` with its figure. The die outline, from
+`signoff run signoff/rotator.toml` has run on it (run signoff-1). Every check
+finished except `drc`, whose last two flat decks were still running after two
+hours when these records were written, so the run has no verdict line yet. The
+design is not signed off, and every miss found stands in `signoff/pending` with
+its figure. The die outline, from
 the south pad row and 53% starting utilization, is 4,790.40 by 3,054.24 µm
 (14,631,031 µm²), with a core of 4,080.00 by 2,343.60 µm.
 
