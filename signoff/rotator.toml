@@ -162,3 +162,9 @@ reason = "The flow replaces the flops by scan flops and stitches the chains afte
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "Lockup latches (sg13g2_dllrq_1, reset tied high) where a scan chain passes from one clock tree to another, as the Band rotator integration notes describe under Scan."
+
+# Decks
+# The kit's extra rules are left out, as a release run does above 10,000
+# cells; on this die their two flat decks ran for over two hours.
+[decks]
+extra_rules = false
