@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   RESULTS_DIR=$(BUILD_DIR) LOG_DIR=$(LOGS) REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(BUILD_DIR)/objects
 
 RTL = $(sort $(wildcard rtl/*.sv))
-COMMON = flow/common.tcl flow/config.mk $(FLOW_SDC)
+COMMON = flow/common.tcl flow/rc.tcl flow/config.mk $(FLOW_SDC)
 
 .PHONY: all synth floorplan scan pdn place report picture check-floorplan check-floorplan-fails \
   signoff-early bench ci
@@ -240,12 +240,12 @@ scan-sim: final
 .PHONY: eco final gds
 eco: route
 	@$(STAGE) $(STAMPS)/eco $(BUILD_DIR)/9_eco.odb $(LOGS)/9_eco.log \
-	  "$(STAMPS)/route flow/eco.tcl $(COMMON)" $(OPENROAD_ROUTE) flow/eco.tcl
+	  "$(STAMPS)/route flow/eco.tcl scripts/scale_spef.py $(COMMON)" $(OPENROAD_ROUTE) flow/eco.tcl
 
 # Final database, netlist and extracted wires, and their timing
 final: eco
 	@$(STAGE) $(STAMPS)/final $(BUILD_DIR)/final.odb $(LOGS)/final.log \
-	  "$(STAMPS)/eco flow/final.tcl $(COMMON)" $(OPENROAD_ROUTE) flow/final.tcl
+	  "$(STAMPS)/eco flow/final.tcl scripts/scale_spef.py $(COMMON)" $(OPENROAD_ROUTE) flow/final.tcl
 	@$(MAKE) --no-print-directory stage-report STAGE_NAME=final
 
 # Layout with seal ring and fill

@@ -1,12 +1,13 @@
 # Stage setup shared by the flow scripts
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $::env(BUILD_DIR)
 set corners {slow fast}
 
 # Read the database with both corners and the constraints
 proc load_stage {database {constraints ""}} {
-  global platform_dir corners
+  global platform_dir flow_dir corners
   define_corners {*}$corners
   foreach corner $corners {
     set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
@@ -21,7 +22,7 @@ proc load_stage {database {constraints ""}} {
     set constraints $::env(FLOW_SDC)
   }
   read_sdc $constraints
-  source $platform_dir/setRC.tcl
+  source $flow_dir/rc.tcl
 }
 
 # Print a stage's run time

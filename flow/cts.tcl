@@ -217,7 +217,7 @@ report_run_time "legalisation" $start
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source $flow_dir/rc.tcl
 estimate_parasitics -placement
 foreach corner $corners {
   puts [format "after the tree, %s corner: setup %.3f ns, hold %.3f ns" $corner \

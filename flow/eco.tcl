@@ -11,14 +11,19 @@ set block [ord::get_db_block]
 remove_fillers
 
 # Extract the routed wires
-# The platform's rules are nominal, and both corners take the same
-# parasitics. New and changed nets get placement estimates in the repair.
+# The platform's rules are nominal. As at sign-off, the slow corner takes 1.12
+# times their capacitance and the fast corner 0.88 times. New and changed nets
+# get placement estimates in the repair.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/8_route.spef
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  exec python3 $::env(PROJECT_ROOT)/scripts/scale_spef.py $build_dir/8_route.spef \
+    $build_dir/8_route_$corner.spef $factor
+}
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/8_route.spef
+  read_spef -corner $corner $build_dir/8_route_$corner.spef
 }
 report_run_time "extraction" $start
 
@@ -34,10 +39,11 @@ foreach corner $corners {
 # The margins cover the fresh routes below, whose detours differ from the
 # extracted ones: in the first routed run some nets came out at twice their
 # global-route capacitance, so drivers get 20% slew and capacitance margin and
-# paths 0.3 ns of setup margin.
+# paths 0.3 ns of setup margin. Hold gets 0.1 ns, since 0.05 ns left four
+# macro address pins 0.037 ns short at sign-off (run signoff-1).
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.3 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
 detailed_placement
 check_placement -verbose
 report_run_time "repair" $start

@@ -22,11 +22,13 @@ write_verilog -include_pwr_gnd $build_dir/final_power.v
 report_run_time "final views" $start
 
 # Extract the routed wires
-# The platform's rules are nominal, and both corners take the same parasitics.
+# The platform's rules are nominal. As at sign-off, the slow corner takes 1.12
+# times their capacitance and the fast corner 0.88 times.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/final.spef
-foreach corner {slow fast} {
-  file copy -force $build_dir/final.spef $build_dir/final_$corner.spef
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  exec python3 $::env(PROJECT_ROOT)/scripts/scale_spef.py $build_dir/final.spef \
+    $build_dir/final_$corner.spef $factor
 }
 report_run_time "extraction" $start

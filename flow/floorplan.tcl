@@ -211,15 +211,19 @@ set table_height 136.97
 # Place the edge buffer at the core's ends
 # Upper pairs are R0 with pins south, lower pairs MX with pins north, so every pin row
 # faces the middle band. The lower pairs stand on a strip that holds the bus flops.
+# The kit's SRAM layouts break Metal1 and NWell spacing where two of them abut
+# (M1.b, NW.b1), so the macros of a pair stand pair_gap apart.
 set io_strip 150.0
+set pair_gap 5.0
 set upper_y [expr {$core_height - $edge_height}]
 set half_x(0) 0.0
-set half_x(1) [expr {$core_width - 2 * $edge_width}]
+set half_x(1) [expr {$core_width - 2 * $edge_width - $pair_gap}]
 foreach half {0 1} {
+  set second_x [expr {$half_x($half) + $edge_width + $pair_gap}]
   put_macro [macro $edge_master u_edge_h${half}_m0] $half_x($half) $upper_y R0
-  put_macro [macro $edge_master u_edge_h${half}_m1] [expr {$half_x($half) + $edge_width}] $upper_y R0
+  put_macro [macro $edge_master u_edge_h${half}_m1] $second_x $upper_y R0
   put_macro [macro $edge_master u_edge_h${half}_m2] $half_x($half) $io_strip MX
-  put_macro [macro $edge_master u_edge_h${half}_m3] [expr {$half_x($half) + $edge_width}] $io_strip MX
+  put_macro [macro $edge_master u_edge_h${half}_m3] $second_x $io_strip MX
 }
 
 # Place the link RAMs in the upper gap, either side of the clock path

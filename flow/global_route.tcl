@@ -80,8 +80,14 @@ foreach corner $corners {
 }
 set output_bus [get_ports {ob_data[*] ob_valid ob_eoc}]
 set_false_path -to $output_bus
-repair_timing -setup -setup_margin 0.05 -verbose
-repair_timing -hold -hold_margin 0.02 -verbose
+
+# Buffer long nets before they are routed
+# In run final-1 single-load nets of up to 800 um on drive-1 gates set the
+# routed critical path. The margins keep such nets well inside their limits,
+# and the setup margin covers the detours of detailed routing.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -setup -setup_margin 0.15 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 
 # Legalise the repair and route its nets again
 global_route -start_incremental
