@@ -262,7 +262,7 @@ check {$keep_outs == [llength $macros]} "a partial keep-out in front of every pi
 set layers {}
 foreach script [glob $::env(PROJECT_ROOT)/flow/*.tcl] {
   set text [read [set file [open $script]]][close $file]
-  foreach {match range} [regexp -all -inline -- {-signal (\S+)} $text] {
+  foreach {match range} [regexp -all -inline -- {set_routing_layers[^\n]*-signal (\S+)} $text] {
     lappend layers $range
   }
 }
