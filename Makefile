@@ -253,7 +253,8 @@ final: eco
 # GDS_ALLOW_EMPTY also allows. The kit's seal ring script takes the die's
 # height as its width. Its fill script runs without its Activ and GatPoly
 # step, which does not end in reasonable time on a die of this size, and an
-# own tiled fill takes those two layers.
+# own tiled fill takes those two layers. A second own fill adds metal between
+# the routes of the rows, where the kit's pattern is too coarse.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
@@ -282,9 +283,12 @@ gds: final
 	@$(STAGE) $(STAMPS)/gds_fill $(BUILD_DIR)/final_filled.gds $(LOGS)/gds_fill.log \
 	  "$(STAMPS)/gds_front_end" $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ \
 	    -rd output_file=$(BUILD_DIR)/final_filled.gds $(BUILD_DIR)/final_front_end.gds
+	@$(STAGE) $(STAMPS)/gds_metal_fill $(BUILD_DIR)/final_metal_fill.gds $(LOGS)/gds_metal_fill.log \
+	  "$(STAMPS)/gds_fill scripts/fill_metal.py" klayout -b -r scripts/fill_metal.py \
+	    -rd input=$(BUILD_DIR)/final_filled.gds -rd output=$(BUILD_DIR)/final_metal_fill.gds
 	@$(STAGE) $(STAMPS)/gds $(BUILD_DIR)/final.gds $(LOGS)/gds.log \
-	  "$(STAMPS)/gds_fill scripts/flatten_extras.py" klayout -b -r scripts/flatten_extras.py \
-	    -rd placed=$(BUILD_DIR)/final_merged.gds -rd filled=$(BUILD_DIR)/final_filled.gds \
+	  "$(STAMPS)/gds_metal_fill scripts/flatten_extras.py" klayout -b -r scripts/flatten_extras.py \
+	    -rd placed=$(BUILD_DIR)/final_merged.gds -rd filled=$(BUILD_DIR)/final_metal_fill.gds \
 	    -rd output=$(BUILD_DIR)/final.gds
 
 # Layout picture of the final GDS
