@@ -180,13 +180,23 @@ global-route estimate after placement. DRC is not run before routing.
      - not run
      - 3,208 M1.b, 8 NW.b1, 48 density windows; LVS clean
      - not measured
+   * - signoff-2
+     - c6487d7
+     - complete sign-off run on final-1, extra DRC rules left out; SIGNOFF FAIL
+     - −1.310
+     - −389.9
+     - met at slow, −0.037 at fast; output bus −0.751 / −1.138
+     - not run
+     - 48 density windows; LVS clean
+     - 1.095
 
 Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
 `place-2 <place-2.rst>`_, `stitch-1 <stitch-1.rst>`_, `cts-1 <cts-1.rst>`_, `cts-2 <cts-2.rst>`_,
 `cts-3 <cts-3.rst>`_, `grt-1 <grt-1.rst>`_, `grt-2 <grt-2.rst>`_,
 `grt-3 <grt-3.rst>`_, `route-1 <route-1.rst>`_, `route-2 <route-2.rst>`_,
 `route-3 <route-3.rst>`_, `eco-1 <eco-1.rst>`_, `route-4 <route-4.rst>`_,
-`eco-2 <eco-2.rst>`_, `final-1 <final-1.rst>`_, `signoff-1 <signoff-1.rst>`_.
+`eco-2 <eco-2.rst>`_, `final-1 <final-1.rst>`_, `signoff-1 <signoff-1.rst>`_,
+`signoff-2 <signoff-2.rst>`_.
 
 From cts-1 on, clocks are propagated, each corner is timed in a session of
 its own, and the rows give the slow corner's setup and both corners' hold.
