@@ -6,6 +6,13 @@ set ::clock_tree_built 1
 load_stage $build_dir/9_eco.odb
 set_propagated_clock [all_clocks]
 
+# Refill the rows, widest fill cells first
+# sg13g2_fill_8 carries 28.8% Activ and sg13g2_fill_2 only 21.5%, and the
+# sparse ends of the band of rows missed the 25% local Activ density with the
+# narrow cells alone (run signoff-2).
+remove_fillers
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # Check the routed database
 check_placement -verbose
 set antenna_nets [check_antennas -report_file $build_dir/reports/final_antennas.rpt]
