@@ -70,8 +70,10 @@ detailed_route -output_drc $build_dir/reports/9_eco_drc.rpt -droute_end_iter 30 
 report_run_time "routing" $start
 
 # Repair antennas on the new wires
+# Three rounds left one macro input over the ratio (run eco-3), and each round
+# routes again only around its new diodes, so up to six are allowed.
 set rounds 0
-while {[check_antennas] > 0 && $rounds < 3} {
+while {[check_antennas] > 0 && $rounds < 6} {
   incr rounds
   repair_antennas sg13g2_antennanp -iterations 3
   detailed_route -output_drc $build_dir/reports/9_eco_drc.rpt -droute_end_iter 30 -verbose 1
