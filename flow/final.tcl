@@ -12,6 +12,7 @@ set_propagated_clock [all_clocks]
 # narrow cells alone (run signoff-2).
 remove_fillers
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
 
 # Check the routed database
 check_placement -verbose
