@@ -189,6 +189,33 @@ global-route estimate after placement. DRC is not run before routing.
      - not run
      - 48 density windows; LVS clean
      - 1.095
+   * - route-5
+     - 3db6f9c
+     - detailed route with sign-off's parasitic corners in the flow
+     - −0.025
+     - not reported
+     - −0.013 / −0.036
+     - 0
+     - 0 router violations
+     - not measured
+   * - eco-3, final-2
+     - 3db6f9c, b2ca934
+     - ECO stage, final views, GDS with the own metal fill
+     - −0.054
+     - −0.063
+     - +0.100 / −0.009; output bus −0.695 / −1.134
+     - 0
+     - 0 router violations, 1 antenna net
+     - not measured
+   * - signoff-3
+     - b2ca934
+     - complete sign-off run on final-2; SIGNOFF FAIL
+     - −0.054
+     - −0.063
+     - met at slow, −0.0085 at fast; output bus −0.695 / −1.134
+     - not run
+     - clean with density rules; LVS clean
+     - 1.122
 
 Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
 `place-2 <place-2.rst>`_, `stitch-1 <stitch-1.rst>`_, `cts-1 <cts-1.rst>`_, `cts-2 <cts-2.rst>`_,
@@ -196,7 +223,8 @@ Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
 `grt-3 <grt-3.rst>`_, `route-1 <route-1.rst>`_, `route-2 <route-2.rst>`_,
 `route-3 <route-3.rst>`_, `eco-1 <eco-1.rst>`_, `route-4 <route-4.rst>`_,
 `eco-2 <eco-2.rst>`_, `final-1 <final-1.rst>`_, `signoff-1 <signoff-1.rst>`_,
-`signoff-2 <signoff-2.rst>`_.
+`signoff-2 <signoff-2.rst>`_, `route-5 <route-5.rst>`_, `eco-3 <eco-3.rst>`_,
+`final-2 <final-2.rst>`_, `signoff-3 <signoff-3.rst>`_.
 
 From cts-1 on, clocks are propagated, each corner is timed in a session of
 its own, and the rows give the slow corner's setup and both corners' hold.
