@@ -277,24 +277,26 @@ cannot tell this from the pins, because the interface leaves the landing of a
 soft-reset write open by several core cycles, and in test mode the synchronizer
 is bypassed. No bench run catches it, and the mutant bars are met without it.
 
-The routed design misses setup at the slow corner. The clock tree and global
-route stages met timing on their estimates, but after detailed routing a few
-hundred nets, most of them single loads of drive-1 gates in the sweep and the
-merge pass, came out up to twice as long as their global routes. The ECO stage
-repairs them on extracted wires and then routes every signal net again, because
-incremental routing of the changed nets failed (run eco-1), and the fresh route
-detours elsewhere. The result is −0.505 ns on the flow's nominal extraction and
-−1.310 ns at sign-off (run signoff-1), whose slow corner takes 1.12 times the
-nominal capacitance.
+The routed design misses setup at the slow corner by a small margin. Up to run
+signoff-2 the flow estimated wires at the platform's nominal figures, and
+after detailed routing a few hundred single-load nets on drive-1 gates came
+out much slower than estimated, which gave −1.310 ns at sign-off. The flow now
+estimates at sign-off's slow and fast capacitance and buffers long nets before
+routing (run route-5), and the miss is −0.054 ns on three read-data flops of
+one edge-buffer macro, behind the macro's 9.5 ns access time (run signoff-3).
+The ECO stage still routes every signal net again after its repair, because
+incremental routing of a few changed nets fails on the stored wires at macro
+pins (runs eco-1 and eco-4), so each repair moves the last few paths
+somewhere else.
 
-The Activ and GatPoly densities clear the kit's global limits by only 0.3 and
-0.1 points (run final-1). Activ and GatPoly fill may not be drawn over a cell,
-and most of the core is macros and fill cells, so the fill has little room. Any
-change to the floorplan or the fill must measure them again.
+The Activ and GatPoly densities clear the kit's global limits by a few tenths
+of a point (run final-1), and the band of rows only clears the local limits
+because the final stage fills with the widest fill cells, which carry the most
+Activ, and an own metal fill runs after the kit's (run signoff-3). Any change
+to the floorplan or the fill must measure them again.
 
-The floorplan abuts the two edge-buffer macros of each pair, and the kit's SRAM
-layouts are not clean side by side: sign-off's DRC finds 3,208 Metal1 spacing
-and 8 well spacing markers on the two seams (run signoff-1). The band of rows
-between the macro rows also misses the local metal and Activ densities in 800
-µm windows, because the logic there is sparse and the kit's metal fill leaves
-it thin. Both need a new floorplan or fill before the GDS is clean.
+The two edge-buffer macros of each pair stood side by side in the first
+floorplan, and the kit's extra DRC rules found 3,208 Metal1 spacing and 8 well
+spacing markers on their seams (run signoff-1). They now stand 5 µm apart. The
+extra rules are left out of sign-off from run signoff-2 on, as a release run
+leaves them out above 10,000 cells, so no run has yet shown the seams clean.
