@@ -135,6 +135,15 @@ global-route estimate after placement. DRC is not run before routing.
      - 0
      - 0 router violations, 0 antenna nets
      - not measured
+   * - signoff-4
+     - f296114
+     - complete sign-off run on final-3; SIGNOFF OPEN
+     - −0.054
+     - −0.063
+     - met at slow, −0.0085 at fast; output bus −0.695 / −1.134
+     - not run
+     - clean with density rules; LVS clean
+     - 1.122
    * - eco-1
      - 6869fab
      - incremental repair of route-3, stopped five times
@@ -153,6 +162,15 @@ global-route estimate after placement. DRC is not run before routing.
      - 0
      - 0 router violations, 0 antenna nets
      - not measured
+   * - signoff-4
+     - f296114
+     - complete sign-off run on final-3; SIGNOFF OPEN
+     - −0.054
+     - −0.063
+     - met at slow, −0.0085 at fast; output bus −0.695 / −1.134
+     - not run
+     - clean with density rules; LVS clean
+     - 1.122
    * - eco-2
      - bfe1418
      - repair on extracted wires and a fresh route
@@ -162,6 +180,15 @@ global-route estimate after placement. DRC is not run before routing.
      - 0
      - 0 router violations, 0 antenna nets
      - not measured
+   * - signoff-4
+     - f296114
+     - complete sign-off run on final-3; SIGNOFF OPEN
+     - −0.054
+     - −0.063
+     - met at slow, −0.0085 at fast; output bus −0.695 / −1.134
+     - not run
+     - clean with density rules; LVS clean
+     - 1.122
    * - final-1
      - bfe1418
      - final views, GDS with seal ring and fill, own checks
@@ -225,6 +252,15 @@ global-route estimate after placement. DRC is not run before routing.
      - 0
      - 0 router violations, 0 antenna nets
      - not measured
+   * - signoff-4
+     - f296114
+     - complete sign-off run on final-3; SIGNOFF OPEN
+     - −0.054
+     - −0.063
+     - met at slow, −0.0085 at fast; output bus −0.695 / −1.134
+     - not run
+     - clean with density rules; LVS clean
+     - 1.122
 
 Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
 `place-2 <place-2.rst>`_, `stitch-1 <stitch-1.rst>`_, `cts-1 <cts-1.rst>`_, `cts-2 <cts-2.rst>`_,
@@ -233,7 +269,8 @@ Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
 `route-3 <route-3.rst>`_, `eco-1 <eco-1.rst>`_, `route-4 <route-4.rst>`_,
 `eco-2 <eco-2.rst>`_, `final-1 <final-1.rst>`_, `signoff-1 <signoff-1.rst>`_,
 `signoff-2 <signoff-2.rst>`_, `route-5 <route-5.rst>`_, `eco-3 <eco-3.rst>`_,
-`final-2 <final-2.rst>`_, `signoff-3 <signoff-3.rst>`_, `eco-4 <eco-4.rst>`_.
+`final-2 <final-2.rst>`_, `signoff-3 <signoff-3.rst>`_, `eco-4 <eco-4.rst>`_,
+`signoff-4 <signoff-4.rst>`_.
 
 From cts-1 on, clocks are propagated, each corner is timed in a session of
 its own, and the rows give the slow corner's setup and both corners' hold.

@@ -10,8 +10,8 @@ rotator,exceptions,17
 rotator,hold_slack_ns,-1.13429
 rotator,max_delays_ns,93.528
 rotator,period_ns,11.764
-rotator,power_mw,93.1325
-rotator,setup_slack_ns,-0.053968
+rotator,power_mw,93.1326
+rotator,setup_slack_ns,-0.053904
 rotator,synth_cells,51012
 rotator,timed_endpoints,58352
-rotator,wire_length_um,5.21025e+06
+rotator,wire_length_um,5.21026e+06

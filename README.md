@@ -4,49 +4,55 @@ The band rotator is a stand-alone chip that turns a rasterized band of up to 1,0
 
 ![Final layout](runs/layout.png)
 
-The picture shows the final GDS of run final-1 (Metal3 to TopMetal2 and the
-seal ring): the eight edge-buffer macros in the four corners, the bucket tables
-and block links in the middle column, and the logic between them.
+The picture shows the final GDS of run final-3 (Metal3 to TopMetal2 and the
+seal ring, without fill): the eight edge-buffer macros in the four corners, the
+bucket tables and block links in the middle column, and the logic between them.
 
 ## Status
 
 The RTL is frozen at commit 0f1ccf7. After freeze, an RTL change needs a
 reason from a report, a review finding or a failing test.
 
-The first full pass has reached a GDS with seal ring and fill, and
-`signoff run signoff/rotator.toml` has run on it (run signoff-1). Every check
-finished except `drc`, whose last two flat decks were still running after two
-hours when these records were written, so the run has no verdict line yet. The
-design is not signed off, and every miss found stands in `signoff/pending` with
-its figure. The die outline, from
-the south pad row and 53% starting utilization, is 4,790.40 by 3,054.24 µm
-(14,631,031 µm²), with a core of 4,080.00 by 2,343.60 µm.
+The frozen RTL has gone through the whole flow to a GDS with seal ring and
+fill, and `signoff run signoff/rotator.toml` has run in full on it three
+times. Run signoff-2 was the first to finish every check. Runs signoff-3 and
+signoff-4 judged the flow's later changes: sign-off's parasitic corners in the
+flow, 5 µm between the edge-buffer macros, the own metal fill and a fourth
+antenna round. The latest, run signoff-4 on run final-3 (flow at commit ec7a1ab),
+ends with SIGNOFF OPEN. The design is not signed off. What fails is listed in
+`signoff/pending` with its figure: 54 ps of setup at three endpoints and 8.5
+ps of hold at two, the output bus hold, one pin over capacitance, one clock pin
+over the slew limit at the typical corner, and the top-layer item, which is a
+fault of the command.
+
+The die outline, from the south pad row and 53% starting utilization, is
+4,790.40 by 3,054.24 µm (14,631,031 µm²), with a core of 4,080.00 by 2,343.60 µm.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/` on commit 0f1ccf7 of the RTL
-(runs route-4, eco-2, final-1 and signoff-1) and from `make bench`.
+Figures come from the runs recorded in `runs/` on the frozen RTL (runs
+route-5, eco-4, final-3 and signoff-4, at commit ec7a1ab) and from `make bench`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at the slow corner, 5% OCV, every mode, register and macro paths | slack at least 0 | −1.310 ns at sign-off, 802 endpoints | signoff-1 |
-| Hold at register and macro inputs, slow and fast corners | slack at least 0 | met at slow; −0.037 ns at fast, 4 endpoints | signoff-1 |
-| Output bus against `ob_clk` at 10 pF | output delay 5.0 ns, hold 1.0 ns | setup met; hold misses by 0.75 ns slow and 1.14 ns fast | signoff-1 |
-| Slew, capacitance and fanout | Liberty and SDC limits | 53 pins over slew and 24 over capacitance at the slow corner | signoff-1 |
+| Setup at the slow corner, 5% OCV, every mode, register and macro paths | slack at least 0 | −0.054 ns, 3 endpoints behind one edge-buffer macro's read port | signoff-4 |
+| Hold at register and macro inputs, slow and fast corners | slack at least 0 | met at slow; −0.0085 ns at fast, 2 macro address pins | signoff-4 |
+| Output bus against `ob_clk` at 10 pF | output delay 5.0 ns, hold 1.0 ns | setup met; hold misses by 0.69 ns slow and 1.13 ns fast | signoff-4 |
+| Slew, capacitance and fanout | Liberty and SDC limits | no pin over slew; 1 pin at 311.8 fF against 300 fF at the slow corner | signoff-4 |
+| Clock slew | 150 ps | 158.5 ps at one flop at the typical corner; slow and fast pass | signoff-4 |
 | Record throughput, dense band | `records_per_kcycle` at least 950 | 951 | `make bench`, `+test=workload` |
 | Output bus use, sparse band | `out_busy_pct` at least 95 | 100 | `make bench`, `+test=workload` |
 | Memory BIST of all 12 macros | `bist_cycles` at most 30,000 | 20,495 | `make bench`, `+test=workload` |
-| Bench runs, mutants, coverage | all pass; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | all pass; one survivor in control logic; coverage passes | signoff-1 |
-| Gate-level simulation, equivalence, crossings, structure | pass | pass | signoff-1 |
+| Bench runs, mutants, coverage | all pass; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | all pass; one survivor in control logic; 99.9% of lines, 99.4% of branches | signoff-4 |
+| Gate-level simulation, equivalence, crossings, structure | pass | pass | signoff-4 |
 | Synthesized size | about 32,000 cells | 46,420 at `ACTIVE_DEPTH` 48, 4,542 of them buffers | route-4 |
-| Starting utilization | 53% | 52.9% | route-4 |
-| Scan | 8 chains, lengths within 5% | 987 and 988 flops, 0.1% apart; shift simulation passes on the final netlist | final-1 |
-| Routing on Metal1 to Metal5 | no router or antenna violation | 0 and 0 | eco-2, signoff-1 |
-| Activ and GatPoly density | at least 35% and 15% of the die | 35.3% and 15.1% | final-1 |
-| Static IR drop | 3% of the supply on each rail | 0.98% on VDD, 0.96% on VSS | signoff-1 |
-| DC current density, grid and pad connections | technology LEF limits | at most 0.65 of the limit on every matched segment; one VSS via segment unmatched, so the own check fails | signoff-1 |
-| LVS | clean | pass, 26 of 26 items | signoff-1 |
-| DRC with density rules, seal ring and fill | clean, no waiver | fails: 3,208 M1.b and 8 NW.b1 markers on the seams of abutted edge-buffer macros, 48 local density windows in the band of rows; global densities pass | signoff-1 |
+| Starting utilization | 53% | 52.9% | route-5 |
+| Scan | 8 chains, lengths within 5% | 987 and 988 flops, 0.1% apart; shift simulation passes on the final netlist | final-3 |
+| Routing on Metal1 to Metal5 | no router or antenna violation | 0 and 0 | eco-4, signoff-4 |
+| DRC with density rules, seal ring and fill | clean, no waiver | clean with the kit's main and density rules; the extra rules left out, as at a release | signoff-4 |
+| LVS | clean | pass, 26 of 26 items | signoff-4 |
+| Static IR drop | 3% of the supply on each rail | 1.00% | signoff-4 |
+| DC current density, grid and pad connections | technology LEF limits | at most 0.69 of the limit, on Metal1 cell pins; every segment matched to the DEF (own check on the run's current files) | signoff-4 |
 
 ## Build and test
 
@@ -59,9 +65,9 @@ You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Y
 | `make place` | Floorplan, pad ring, macros, power grid, scan flops and placement |
 | `make stitch` | Stitches the scan chains after placement |
 | `make cts`, `make route` | Clock trees, global and detailed routing |
-| `make eco` | Repairs timing on the extracted routed wires and routes every signal net again |
+| `make eco` | Repairs timing on the routed wires, extracted at sign-off's corners, and routes every signal net again |
 | `make final` | Writes the final database, netlist, DEF and SPEF, and times each mode and corner |
-| `make gds` | Streams the GDS and adds the seal ring and fill |
+| `make gds` | Streams the GDS and adds the seal ring, the kit's fill and the own Activ, GatPoly and metal fill |
 | `make layout-picture` | Draws the final GDS into `build/rotator/final.png` |
 | `make signoff-early` | Runs sign-off's early checks on the placed design |
 | `make ci` | What CI runs: the bench, mutants and coverage, placement and stitching, early sign-off, and the floorplan and scan checks with their failing cases |
@@ -69,7 +75,8 @@ You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Y
 Every stage keeps its database in `build/rotator/` and runs again only when the
 contents of its inputs change. The stages after placement run on eight threads,
 a count fixed so that runs repeat. From a clean folder, `make gds` takes about
-two hours, most of it in the two detailed routes and the metal fill.
+two hours and twenty minutes, most of it in the two detailed routes and the
+two metal fills.
 
 ### Own checks
 
