@@ -490,7 +490,8 @@ Hand-off views
      - State
    * - GDS
      - Layout of the whole chip with the pad ring, bond pads, seal ring and fill
-     - Not made yet
+     - ``build/rotator/final.gds`` from ``make gds`` (run final-3); DRC clean
+       with the main and density rules and LVS clean (run signoff-4)
    * - LEF
      - Abstract of the chip with its bond pads
      - Not made yet
@@ -499,18 +500,21 @@ Hand-off views
      - Not made yet
    * - Netlist
      - Verilog netlist of the routed design, with the scan chains and the pads
-     - Not made yet
+     - ``build/rotator/final.v``, and ``final_power.v`` with supply pins, from
+       ``make final``
    * - SPEF
      - Parasitics extracted from the routed design, at each corner
-     - Not made yet
+     - ``build/rotator/final_slow.spef`` and ``final_fast.spef`` from ``make
+       final``, the kit's nominal extraction with its capacitance scaled by
+       1.12 and 0.88, as sign-off scales it
    * - SDC
      - Constraints of each mode, ``func``, ``bist`` and ``shift``
-     - Not made yet
+     - ``constraints/func.sdc``, ``bist.sdc`` and ``shift.sdc``, as sign-off
+       reads them
 
-All six views are written from the routed design. None of them exists yet,
-because the design has not been routed. The constraints that the flow uses for
-the three modes are kept with the design, and the hand-off SDC of each mode is
-derived from them.
+The GDS, netlist and SPEF are written from the routed design, which is not yet
+signed off: the open items are listed in ``signoff/pending``. The LEF and
+Liberty views of the chip are not written by the flow.
 
 
 Memory BIST
