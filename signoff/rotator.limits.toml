@@ -5,8 +5,10 @@ cells = 64000
 [limits]
 ir_drop_pct = 3
 
+# Signal routing on Metal1 to Metal5 is held by the project's own layer check.
+# The routing item counts ports too, and every signal port of this chip is a
+# bond pad on TopMetal2.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -112,3 +114,8 @@ min = 95
 [[goal]]
 figure = "bench_bist_cycles"
 max = 30000
+
+# Outline fixed at RTL freeze: 4,790.40 by 3,054.24 um
+[[goal]]
+figure = "die_area_um2"
+max = 14631100
