@@ -11,12 +11,17 @@ set_clock_uncertainty -setup 0.3 [get_clocks ib_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ib_clk]
 
 # Output bus clocks
-# The board's source clocks the output port, and the chip forwards it on
-# ob_clk beside the data, so the receiver captures against the forwarded copy.
+# The board's source clocks the output port, and the chip forwards it inverted
+# on ob_clk beside the data, so the receiver captures half a period after each
+# launch. The source's high time may differ from half its period by 0.2 ns (a
+# duty cycle of 48 to 52%), which moves the edge of ob_clk against the data by
+# as much, so ob_clk's uncertainty carries it on top of the bus budget.
 create_clock -name ob_clk_src -period 10.0 [get_ports ob_clk_src]
-create_generated_clock -name ob_clk -source [get_ports ob_clk_src] -divide_by 1 [get_ports ob_clk]
-set_clock_uncertainty -setup 0.3 [get_clocks {ob_clk_src ob_clk}]
-set_clock_uncertainty -hold 0.05 [get_clocks {ob_clk_src ob_clk}]
+create_generated_clock -name ob_clk -source [get_ports ob_clk_src] -divide_by 1 -invert [get_ports ob_clk]
+set_clock_uncertainty -setup 0.3 [get_clocks ob_clk_src]
+set_clock_uncertainty -hold 0.05 [get_clocks ob_clk_src]
+set_clock_uncertainty -setup 0.5 [get_clocks ob_clk]
+set_clock_uncertainty -hold 0.25 [get_clocks ob_clk]
 
 # SPI clock
 create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]

@@ -24,8 +24,8 @@ set_input_transition 1.0 [all_inputs]
 set_load 10.0 [all_outputs]
 
 # Forwarded clock
-# In test mode the output bus clock mux also puts clk_core on ob_clk.
-create_generated_clock -name ob_clk -source [get_ports clk_core] -divide_by 1 [get_ports ob_clk]
+# In test mode the output bus clock mux also puts clk_core, inverted, on ob_clk.
+create_generated_clock -name ob_clk -source [get_ports clk_core] -divide_by 1 -invert [get_ports ob_clk]
 set_clock_uncertainty -setup 1.2 [get_clocks ob_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ob_clk]
 

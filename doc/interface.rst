@@ -68,12 +68,12 @@ and 1.0 ns of hold, and the output bus gives you at least 5.0 ns of setup and
    * - ``ob_clk_src``
      - in
      -
-     - 10 ns period, free running
+     - 10 ns period, free running, high for 4.8 to 5.2 ns
      - Output bus clock from the board
    * - ``ob_clk``
      - out
      -
-     - Follows ``ob_clk_src``
+     - ``ob_clk_src`` inverted and delayed
      - Forwarded output bus clock
    * - ``ob_data[15:0]``
      - out
@@ -133,7 +133,10 @@ and 1.0 ns of hold, and the output bus gives you at least 5.0 ns of setup and
 
 The four clocks ``clk_core``, ``ib_clk``, ``ob_clk_src`` and ``spi_sclk`` are
 asynchronous to one another. ``ob_clk`` runs whenever ``ob_clk_src`` runs,
-resets included. The chip also has eight core supply pairs and seven I/O supply
+resets included. It is ``ob_clk_src`` inverted, so that it rises about half a
+period after the bus changes, and the window on ``ob_data`` then depends on the
+high time of ``ob_clk_src``. Keep that high time within 5.0 ± 0.2 ns (a duty
+cycle of 48 to 52%). The chip also has eight core supply pairs and seven I/O supply
 pairs, listed with the pad ring in the Band rotator integration notes, section
 Pad ring.
 

@@ -702,71 +702,67 @@ paths must leave room for it.
 Output bus window
 -----------------
 
-The output bus is timed against the forwarded ``ob_clk`` at the pins. A beat
-launched on one edge of ``ob_clk_src`` must change no earlier than 1.0 ns after
-``ob_clk`` rises at its pin and must be settled 5.0 ns before the next rise. The
-data and ``ob_clk`` leave through the same kind of pad, so the pad delay at 10 pF
-largely cancels. What is left is set by the launch flops' clock latency, their
-clock to output, the derate on the two pads, and the hold padding in the data
-path.
+The output bus is timed against the forwarded ``ob_clk`` at the pins. Each beat
+must change no earlier than 1.0 ns after a rising edge of ``ob_clk`` and be
+settled 5.0 ns before the next one, at 10 pF and at every corner. The bus
+launches on the rising edge of ``ob_clk_src``, and the chip forwards
+``ob_clk_src`` inverted, through a chain of delay cells, so that ``ob_clk`` rises
+about half a period after each launch. The receiver samples each beat on the
+first rising edge of ``ob_clk`` after it changes.
 
-.. list-table:: Output bus window, data change after ``ob_clk`` at the pins (estimate)
+Let *w* be the time from the ``ob_clk`` edge to the data change that the same
+edge would give without the inversion and the chain, *Δ* the delay of the chain
+and the inverter, and *δ* the deviation of the high time of ``ob_clk_src`` from
+5.0 ns. The data then change 5.0 + *w* − *Δ* ± *δ* ns after the preceding rising
+edge of ``ob_clk``, which must lie between 1.0 + 0.05 and 10.0 − 5.0 − 0.3 ns
+(the bounds with the clock uncertainty). Each corner therefore needs
+
+.. math::
+
+   0.3 + \delta + w_{max} \le \Delta \le 3.95 - \delta + w_{min}
+
+*w* holds the launch flops' clock against the pad driver's, their clock to
+output, the difference between the pads' rising and falling delays, the spread
+of the bits along the pad row and the 5% derates. *Δ* grows from the fast to the
+slow corner by the delay cells' ratio, about 2.4 with the derates. The half
+period does not change with the corner, which is what makes the window fit.
+
+.. list-table:: Output bus window (estimate from run cts-4, placement wires)
    :header-rows: 1
    :widths: 52 24 24
 
    * - Item
-     - Fast corner, hold (ns)
-     - Slow corner, setup (ns)
-   * - Bound at the pins
-     - at least 1.0
-     - at most 10.0 − 5.0 = 5.0
-   * - Bound after uncertainty (0.05 hold, 0.3 setup)
-     - at least 1.05
-     - at most 4.7
-   * - ``sg13g2_IOPadOut16mA`` into 10 pF, data and clock alike
-     - about 1.8
-     - about 4.3
-   * - Pad difference from the 5% early and late derates
-     - −0.18
-     - +0.43
-   * - Launch flop clock to output
-     - about 0.2
-     - about 0.45
-   * - Allowed skew between launch flops and the ``ob_clk`` pad driver
-     - −0.1
-     - +0.1
-   * - Hold padding in the data path
-     - about 1.4
-     - about 3.1
-   * - Data change after ``ob_clk``, derated
-     - about 1.25
-     - about 4.25
-   * - Margin
-     - about 0.2
-     - about 0.45
+     - Fast corner (ns)
+     - Slow corner (ns)
+   * - *w*, earliest to latest bit
+     - −0.29 to 0.83
+     - −0.13 to 2.32
+   * - *δ*, high time of ``ob_clk_src`` 5.0 ± 0.2 ns
+     - 0.2
+     - 0.2
+   * - Least *Δ*, from the setup bound
+     - 1.33
+     - 2.82
+   * - Greatest *Δ*, from the hold bound
+     - 3.46
+     - 3.62
+   * - *Δ* of four ``sg13g2_dlygate4sd3_1``, one ``sg13g2_buf_4`` and the inverter
+     - about 1.4 (early)
+     - about 3.2 (late)
 
-The table was the plan. The routed design shows that the plan does not hold.
-Each bit's rising and falling edges through the pad differ by 0.2 to 0.35 ns,
-the bits spread by up to 0.5 ns along the pad row, and the derates apply to the
-whole of each path, so the data change from 0.18 to 2.50 ns after ``ob_clk`` at
-the slow corner and from −0.12 to 1.07 ns at the fast corner before any padding
-(run final-1, on extracted wires). The fast corner needs at least 1.17 ns more,
-and the slow corner allows at most 2.20 ns more. A delay in the data path grows by the
-cells' ratio of slow to fast delay, which is 2.2 to 2.4 for the kit's buffers
-and delay cells at these slews, so padding that lifts the fast corner pushes the
-slow corner's latest change 0.7 to 0.9 ns past the window.
+The binding pair is the fast corner's setup bound and the slow corner's hold
+bound. At δ = 0 they allow *Δ* from 1.13 to 1.57 ns at the fast corner, so the
+chain leaves about ±0.2 ns, which the SDC gives to the duty cycle of
+``ob_clk_src`` as clock uncertainty on ``ob_clk`` (0.5 ns for setup, 0.25 ns for
+hold). The routed figures are in the run records.
 
-Launching on the falling edge of ``ob_clk_src`` with a delay in the forwarded
-clock does not fit either. That delay would have to be 3.8 to 4.2 ns at the slow
-corner and at least 1.8 ns at the fast one, which the same ratio rules out, and
-the window would then follow the duty cycle of ``ob_clk_src``. Only a delay
-that does not scale with the corner, such as a DLL, or a change to the
-interface, such as a hold limit near 0 ns or a receiver that captures with its
-own delayed copy of ``ob_clk``, can close the window at both corners. Until that
-is decided, the output bus misses its hold limit and is listed among the open
-items. The launch flops and the ``ob_clk`` driver stay on one branch of the
-``ob_clk_src`` tree, with no padding.
-
+Two other schemes were worked through and do not fit. With the bus and
+``ob_clk`` on the same edge, hold padding in the data path must lift the fast
+corner's earliest change by about 1.35 ns, and the same cells then push the slow
+corner's latest change about 1 ns past the setup bound (runs final-1 and cts-4).
+Placing the launch flops at their pads and clocking them from one branch with
+the pad driver (run cts-4) cut the bit spread at the slow corner but not the
+pads' own rise and fall difference and derates, which set most of *w*.
 
 Input bus and SPI
 -----------------

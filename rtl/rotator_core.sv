@@ -151,8 +151,12 @@ module rotator_core (
     .spi_frame_reset_n(spi_frame_reset_n)
   );
 
-  // Forward the output bus clock with its data
-  assign ob_clk = output_bus_clock;
+  // Forward the output bus clock with its data, inverted
+  // The bus launches on the rising edge of ob_clk_src and the receiver
+  // captures on the rising edge of ob_clk, half a period later. The half period
+  // does not change with the corner, while the pad and cell delays do (Band
+  // rotator specification, section Output bus window).
+  assign ob_clk = ~output_bus_clock;
 
   // Input bus
   input_port u_input_port (

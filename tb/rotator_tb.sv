@@ -193,8 +193,9 @@ module rotator_tb;
   longint         measure_last_sample;
   longint         measure_beats;
 
-  // Sample the output bus in the middle of each ob_clk cycle
-  always @(negedge ob_clk) begin
+  // Sample the output bus on each rising edge of ob_clk
+  // ob_clk is ob_clk_src inverted, so it rises in the middle of each bit.
+  always @(posedge ob_clk) begin
     if (reset_has_acted && rst_n === 1'b1) begin
       output_samples++;
       if (ob_valid === 1'b1) begin
@@ -218,8 +219,8 @@ module rotator_tb;
   // Check the forwarded output clock
   always @(ob_clk_src) begin
     #0.2;
-    if (reset_has_acted && ob_clk !== ob_clk_src) begin
-      bench::fail("ob_clk does not follow ob_clk_src");
+    if (reset_has_acted && ob_clk !== ~ob_clk_src) begin
+      bench::fail("ob_clk is not the inverse of ob_clk_src");
     end
   end
 
