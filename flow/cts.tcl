@@ -32,6 +32,34 @@ foreach inst [$block getInsts] {
 puts "macro clock pins taken off: [llength $macro_clock_pins]"
 puts "test clock pins taken off: [llength $test_clock_pins]"
 
+# Take the output bus launch flops and the ob_clk inverter off their net
+# They get a branch of their own after the tree is built.
+set output_bus_sinks {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_core/u_output_port\.bus_(data|valid|end_of_column)} [$inst getName]]
+      && [[$inst getMaster] isSequential]} {
+    lappend output_bus_sinks [$inst findITerm CLK]
+  }
+}
+if {[llength $output_bus_sinks] != 18} {
+  error "found [llength $output_bus_sinks] output bus launch flops, not 18"
+}
+set forward_pad [[$block findInst u_pad_ob_clk] findITerm c2p]
+set forward_net [$forward_pad getNet]
+set inverter [[$forward_net getFirstOutput] getInst]
+if {![string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
+  error "ob_clk is driven by [[$inverter getMaster] getName], not an inverter"
+}
+lassign [$forward_pad getAvgXY] found pad_x pad_y
+$inverter setLocation $pad_x [expr {[[$block getCoreArea] yMin] + 2 * 3780}]
+$inverter setPlacementStatus PLACED
+lappend output_bus_sinks [$inverter findITerm A]
+set output_bus_root [[lindex $output_bus_sinks end] getNet]
+foreach iterm $output_bus_sinks {
+  $iterm disconnect
+}
+puts "output bus clock pins taken off: [llength $output_bus_sinks]"
+
 # Build the trees
 # Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters hold
 # at most 8 sinks and the trunk is buffered every 100 um.
@@ -138,6 +166,125 @@ dict for {key iterms} $groups {
     [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
+# Give the output bus its own branch at the root
+# The launch flops and the ob_clk pad driver share every buffer but their leaf,
+# so only a leaf's delay lies between the data and the forwarded clock (Band
+# rotator specification, section Output bus window). Three leaves in pad order
+# hold the 18 flops and the pad within the fanout limit.
+set sorted [lsort -command {apply {{a b} {
+  expr {[lindex [$a getAvgXY] 1] < [lindex [$b getAvgXY] 1] ? -1 : 1}
+}}} $output_bus_sinks]
+set row_y [expr {[[$block getCoreArea] yMin] + 3780}]
+set driver [odb::dbInst_create $block $clock_buffer clkbuf_output_bus]
+set trunk [odb::dbNet_create $block clknet_output_bus]
+$trunk setSigType CLOCK
+[$driver findITerm A] connect $output_bus_root
+[$driver findITerm X] connect $trunk
+set leaf_size [expr {int(ceil([llength $sorted] / 3.0))}]
+set centres {}
+for {set leaf 0} {$leaf < 3} {incr leaf} {
+  set group [lrange $sorted [expr {$leaf * $leaf_size}] [expr {($leaf + 1) * $leaf_size - 1}]]
+  set buffer [odb::dbInst_create $block $clock_buffer clkbuf_output_bus_$leaf]
+  set net [odb::dbNet_create $block clknet_output_bus_$leaf]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $trunk
+  [$buffer findITerm X] connect $net
+  set total 0
+  foreach iterm $group {
+    $iterm connect $net
+    incr total [lindex [$iterm getAvgXY] 1]
+  }
+  set x [expr {$total / [llength $group]}]
+  lappend centres $x
+  $buffer setLocation $x $row_y
+  $buffer setPlacementStatus PLACED
+  puts [format "  output bus leaf %d: %d sinks about x %.0f um" $leaf [llength $group] [expr {$x / double($dbu)}]]
+}
+$driver setLocation [lindex $centres 1] [expr {$row_y + 3780}]
+$driver setPlacementStatus PLACED
+
+# Delay the forwarded clock
+# The receiver captures half a period after the launch, which is more than the
+# bus needs, so ob_clk is delayed against the data by about 1.3 ns at the fast
+# corner and 3.2 ns at the slow one (Band rotator specification, section Output
+# bus window). The cells stand beside the pad, and repair leaves them alone.
+set forward_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
+  sg13g2_dlygate4sd3_1 sg13g2_buf_4}
+lassign [$forward_pad getAvgXY] found pad_x pad_y
+$forward_pad disconnect
+set net $forward_net
+set index 0
+foreach cell $forward_cells {
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkdly_output_bus_$index]
+  set next [odb::dbNet_create $block clknet_output_bus_delay_$index]
+  $next setSigType CLOCK
+  [$delay findITerm A] connect $net
+  [$delay findITerm X] connect $next
+  $delay setLocation [expr {$pad_x + ($index - 2) * 6000}] [expr {$row_y + 3 * 3780}]
+  $delay setPlacementStatus PLACED
+  $delay setDoNotTouch 1
+  $next setDoNotTouch 1
+  set net $next
+  incr index
+}
+$forward_pad connect $net
+$forward_net setDoNotTouch 1
+puts "forwarded clock delayed by [llength $forward_cells] cells: $forward_cells"
+
+# Move registers off the trunk nets
+# A register on a net that also drives tree buffers is clocked a level early,
+# and its long trunk wire gave one clock pin 158 ps of slew at the typical
+# corner (run signoff-4). Each moves to the nearest leaf with room.
+set leaves {}
+set trunk_sinks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
+      incr buffers
+    } elseif {[$master isSequential]} {
+      lappend registers $iterm
+    }
+  }
+  if {[regexp {^clknet_(output_bus|macro)} [$net getName]]} {
+    continue
+  }
+  if {$buffers == 0 && [llength $registers] > 0} {
+    lappend leaves $net
+  } elseif {$buffers > 0} {
+    lappend trunk_sinks {*}$registers
+  }
+}
+foreach iterm $trunk_sinks {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance inf
+  foreach net $leaves {
+    if {[llength [$net getITerms]] >= 9} {
+      continue
+    }
+    lassign [[$net getFirstOutput] getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best
+  puts [format "  %-60s off a trunk, on %s %.0f um away" [[$iterm getInst] getName] [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+}
+puts "registers moved off trunk nets: [llength $trunk_sinks]"
+
 # Time the built tree
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
@@ -206,6 +353,45 @@ foreach entry $test_clock_pins {
   puts [format "  %-45s on %s: arrival %.3f ns for a target of %.3f, %.0f um away" [$mux getName] \
     [$best getName] $best_arrival $target [expr {$best_distance / double($dbu)}]]
 }
+
+# Hang the output bus branch where its flops meet the domain's mean arrival
+# Sign-off holds registers on port paths within 300 ps of their clock's mean
+# arrival, so the branch joins the output bus tree where its own delay added
+# to the join's arrival gives that mean.
+lassign [tree_nets $output_bus_root] bus_nets bus_sinks
+set branch_pins [lmap iterm [lrange $output_bus_sinks 0 end-1] {pin_of $iterm}]
+set domain_pins {}
+foreach iterm $bus_sinks {
+  if {[lsearch -exact $output_bus_sinks $iterm] < 0 && [[[$iterm getInst] getMaster] isSequential]} {
+    lappend domain_pins [pin_of $iterm]
+  }
+}
+set domain_arrival [mean_arrival $domain_pins]
+set below [expr {[mean_arrival $branch_pins] - [get_property [pin_of [$driver findITerm A]] arrival_max_rise]}]
+set target [expr {$domain_arrival - $below}]
+lassign [$driver getLocation] x y
+set best ""
+set best_score inf
+foreach net $bus_nets {
+  set name [$net getName]
+  if {[string match clknet_output_bus* $name] || [llength [$net getITerms]] >= 9} {
+    continue
+  }
+  set arrival [get_property [pin_of [$net getFirstOutput]] arrival_max_rise]
+  lassign [[$net getFirstOutput] getAvgXY] found net_x net_y
+  set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+  set score [expr {abs($arrival - $target) + 0.1 * $distance / (200.0 * $dbu)}]
+  if {$score < $best_score} {
+    set best $net
+    set best_score $score
+    set best_arrival $arrival
+    set best_distance $distance
+  }
+}
+[$driver findITerm A] disconnect
+[$driver findITerm A] connect $best
+puts [format "output bus branch on %s: arrival %.3f ns for a target of %.3f (domain mean %.3f), %.0f um away" \
+  [$best getName] $best_arrival $target $domain_arrival [expr {$best_distance / double($dbu)}]]
 
 unset_case_analysis [get_ports test_mode]
 
