@@ -297,3 +297,29 @@ layout-picture: gds
 	@$(STAGE) $(STAMPS)/layout_picture $(BUILD_DIR)/final.png $(LOGS)/layout_picture.log \
 	  "$(STAMPS)/gds scripts/layout_picture.py" klayout -b -r scripts/layout_picture.py \
 	    -rd gds=$(BUILD_DIR)/final.gds -rd output=$(BUILD_DIR)/final.png
+
+# Sign-off of the routed design, then every own check
+# The sign-off command peaks at about 25 GB, so it runs alone, after the flow.
+# Every check runs even when an earlier one fails, and the target fails when
+# the verdict is not SIGNOFF PASS or any check fails.
+OWN_CHECKS = check-floorplan check-floorplan-fails check-floorplan-outline-fails check-scan check-scan-fails \
+  scan-sim four-state-sim four-state-sim-fails check-routing-layers check-routing-layers-fails \
+  check-current-density check-current-density-fails
+.PHONY: signoff
+signoff: layout-picture
+	@status=0; \
+	signoff run signoff/rotator.toml --record 2>&1 | tee build/signoff.log; \
+	if grep -q "^SIGNOFF PASS" build/signoff.log; then \
+	  echo "signoff: SIGNOFF PASS"; \
+	else \
+	  echo "signoff: FAIL: $$(grep -m1 '^SIGNOFF' build/signoff.log || echo 'no verdict')"; status=1; \
+	fi; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: running $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    echo "signoff: $$check passed"; \
+	  else \
+	    echo "signoff: FAIL: $$check"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
