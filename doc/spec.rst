@@ -6,7 +6,7 @@ The band rotator turns a rasterized band through 90 degrees. The host sends the
 run boundaries of each row as column numbers, and the chip returns, for every
 column of the band, the line of up to 1,024 pixels that the band holds in that
 column. Bands are up to 1,024 rows by 16,384 columns. The chip is built in IHP
-SG13G2 with 80 pads, 12 SRAM macros and about 32,000 standard cells, and its core
+SG13G2 with 80 pads, 12 SRAM macros and about 44,000 standard cells, and its core
 runs at 85 MHz. It is one level, named ``rotator``, with the pad ring included.
 
 This document is the plan of the chip: its units, memories, throughput, clocks,
@@ -17,8 +17,8 @@ document to verify against.
 Figures marked *estimate* rest on the kit's Liberty views of the SRAM and pad
 macros, which are abstract models, or on a cell area that synthesis has not yet
 given. They stand until placed and routed timing, or the floorplan script, gives
-the figure for this design. Apart from the cell count of the first synthesis,
-given under Size, nothing in this document has been measured on the design.
+the figure for this design. Apart from the synthesized cell counts given under
+Size, nothing in this document has been measured on the design.
 
 
 Data flow
@@ -586,7 +586,7 @@ fills 53% of the core:
 
 The macro area is 4.285 mm² (eight macros of 784.48 by 626.7 µm, two of 702.83 by
 136.97 µm and two of 236.8 by 336.46 µm). With 0.65 mm² of cells
-(*estimate*, from the planned cell count), the core is about 2.4 mm tall and the
+(*estimate*, from the first plan's cell count), the core is about 2.4 mm tall and the
 die about 3.1 mm. The floorplan script derives the height from the synthesized
 area and prints the derivation, and the outline is fixed at RTL freeze.
 
@@ -786,68 +786,154 @@ read has one turnaround bit.
 Size
 ====
 
-The active-list depth moves the size most. ``ACTIVE_DEPTH`` is set once, at the
-first synthesis, within the accepted range of 48 to 96, to the value that brings
-the synthesized count nearest 32,000. At a depth of 64, synthesis with
-OpenROAD-flow-scripts (area mapping in ABC, hierarchy kept, synthesis buffers
-removed) gives 56,629 cells, or 51,598 with its buffers counted apart, far above
-both the plan and the target, so the depth is 48, the lowest accepted value.
+The requirements estimate the size at about 32,000 cells, and the plan's first
+estimate by unit came to about 33,000. Both were made before the RTL. The
+active-list depth moves the size most. ``ACTIVE_DEPTH`` is set once, at the first
+synthesis, within the accepted range of 48 to 96, to the value that brings the
+synthesized count nearest 32,000. At a depth of 64 the first synthesis gave
+51,598 cells with its buffers counted apart (run synth-1), so the depth is 48,
+the lowest accepted value. The size cannot come nearer 32,000 without cutting
+function.
 
-The table gives the planned cells of each unit, and the synthesized column the
-counts of synthesis at a depth of 48 (run synth-1, commit e9245c7, with the 4,538
-synthesis buffers counted apart). The counts are before hold buffers and the
-clock tree. The instance column names the hierarchy that synthesis keeps,
-and a small unit that synthesis flattens is counted in the instance that holds
-it. The plan had no row for the chain readers and the free list, so they are
-counted with the merge pass, and the snapshot of the active list is held in the
-parity fill instance.
+The planned size is therefore derived again from the RTL at a depth of 48. Flops
+are counted from the registers of each unit, and logic from the structures that
+the unit holds, with the factors below. The kit has no flop with a load enable,
+so every register that holds its value takes a multiplexer in front of it. The
+figures are synthesized cells, without hold buffers, the clock tree, and the
+buffers that synthesis adds and the floorplan removes.
 
-.. list-table:: Cells per unit
+.. list-table:: Planning factors, in cells of the kit
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 70 30
+
+   * - Structure
+     - Cells
+   * - Flop
+     - 1
+   * - Load enable on a flop
+     - 2 per bit
+   * - Choice among *n* sources, with decoded selects
+     - 1.5 per source bit
+   * - Equality compare
+     - 1.5 per bit
+   * - Magnitude compare, adder or counter
+     - 3 per bit
+
+.. list-table:: Planned cells per unit
+   :header-rows: 1
+   :widths: 20 56 12 12
 
    * - Unit
-     - Instances
-     - Planned
-     - Synthesized
-   * - Active list and snapshot
-     - ``u_sweep``, ``u_active_list``
+     - Derivation, and the reason for the change
+     - Estimate
+     - First plan
+   * - Active list and sweep control
+     - The list has 48 entries of 11 flops. Each entry compares its row with both
+       keys (30 + 15 + 17), chooses its next row among four sources (60), and has
+       a load enable (22) and about 10 cells of control, 165 cells in all. With
+       the match trees, 48 × 165 + 130 = 8,050. The sweep's spare and head
+       registers, next key and line counts add 136 flops and about 670 cells. The
+       first plan counted 64 entries and the snapshot, which the fill holds.
+     - 8,850
      - 11,000
-     - 10,499
-   * - Parity fill
-     - ``u_parity_fill``
+   * - Parity fill with its snapshot
+     - The snapshot is 528 flops with a load enable (1,584). Each entry is
+       matched to the current word by a 5-bit compare and gated (650), the
+       entries are gathered and decoded in 32 slots (640), and each of the 32
+       rows is an OR over the slots (1,440). The prefix parity, row mask,
+       counters and output registers take 113 flops and about 550 cells. The
+       first plan left out the snapshot and allowed more for the fill logic.
      - 5,000
-     - 6,145
-   * - Merge pass with its 64 column tails, chain readers and free list
-     - ``u_merge_pass``, ``u_bucket_reader``, ``u_column_reader``,
-       ``u_free_list``
+     - 5,000
+   * - Merge pass with its column tails, chain readers and free list
+     - The 64 column tails hold a head, tail and fill each, 1,600 flops with
+       load enables (3,200) and a 64-way read (2,400). The copy of the 256 bucket
+       valid bits takes 256 flops, their load (512) and a 256-way read (384).
+       The other 168 flops and the control take about 700, which gives 9,050 for
+       the merge pass. Each chain reader buffers 51-bit words with load enables,
+       a four-way macro choice and a read choice, 8 words in the bucket reader
+       (2,700) and 4 in the column reader (1,800). The free list holds 16 ready
+       blocks and four stack tops in 244 flops (1,400). The first plan allowed
+       about 60 cells for each column tail, whose 25 flops come to about 110 cells
+       with their enable and read, and it had no row for the readers and the free
+       list.
+     - 14,950
      - 4,000
-     - 14,642
    * - Half ports with capture registers and bank multiplexers
-     - ``u_memory`` and its macro wrappers
+     - The architecture times each read from an address flop, so each half
+       registers its macro inputs in 226 flops that load from the loading or the
+       sorting side, with about 1,000 cells a half for their enables and choices.
+       The arbitration of the sorting half (320), the choice of each half's read
+       data for both sides (770) and the half control with its geometry
+       registers (90 flops and 200) bring the ports to 3,800. The wrappers
+       capture 672 bits at the macro pins and compare them for the BIST (1,650).
+       The first plan did not count the macro input registers.
+     - 5,450
      - 4,000
-     - 5,125
-   * - Input and output ports with FIFOs
-     - ``u_input_port``, ``u_output_port``
+   * - Input and output ports with their FIFOs
+     - The input FIFO holds the sender's 32 words of credit, 17 bits each, and
+       the output FIFO 16 entries of 34 bits. Their 1,088 flops each take a load
+       enable and a share of the read choice, 4.5 cells per bit with the flop
+       (4,900). The Gray pointers and synchronizers take 88 flops and about 240
+       cells. The first plan's 2,500 also covered the port control, which leaves
+       about 2 cells per stored bit.
+     - 5,200
      - 2,500
-     - 5,476
    * - Bucket pass
-     - ``u_bucket_pass``
+     - The 256 bucket valid bits are flops that a decoded address sets and a
+       sort start clears (256 + 800), read through a 256-way choice (384). The
+       stages to the table data, the history of five entries that a record in
+       flight takes its entry from, and the write registers hold 344 flops more.
+       Their compares and the five-way entry choice take 285, and the entry
+       update, block counter and control 175. The first plan was close. The valid
+       bits in flops, which the design review added, take over half of the unit.
+     - 2,250
      - 2,000
-     - 2,302
-   * - BIST
-     - ``u_memory_bist``
+   * - Memory BIST
+     - Four March engines, for the edge buffer, the links and each port of the
+       bucket tables, each hold an up and down address counter with its end
+       detection and a few state flops (81 flops and about 400 cells). The
+       sticky pass and fail bits (24 flops and 72) and the sequencer (9 flops
+       and 60) complete it. The compares sit in the wrappers, and solid
+       backgrounds need no data generator, so the unit is smaller than planned.
+     - 650
      - 2,000
-     - 764
    * - Register port
-     - ``u_register_bank``, ``u_spi_slave``
+     - The register bank holds 140 flops for the geometry, control, flags,
+       interrupt enables, BIST results, read snapshots and band counters. The
+       write decode and enables, sticky flags, counters, legality checks and a
+       read choice over about 100 bits take about 570. The SPI slave is counted
+       in the last row.
+     - 700
      - 1,500
-     - 536
-   * - Record builder, clocks and resets
-     - ``u_record_builder``, ``u_clock_reset``, ``u_core``
+   * - Record builder
+     - 63 flops, the row counter and its compare, the column checks against the
+       width and the load of the geometry (about 220). The first plan counted
+       the clocks and resets here too.
+     - 300
      - 1,000
-     - 815
+   * - Bus port control, SPI slave, clocks and resets
+     - Synthesis flattens these into the core top. The input capture and credit
+       return (27 flops), the output credit count, beat choice and launch flops
+       (36), the SPI slave's shift, command and write registers (55) and eight
+       reset synchronizers (16) make 134 flops and about 400 cells. The first
+       plan counted them in the rows of the ports, the register port and the
+       record builder.
+     - 550
+     -
    * - Total
      -
+     - about 44,000
      - about 33,000
-     - 46,304
+
+The planned size is therefore about 44,000 cells, 10,900 more than the first
+plan. Most of the difference is in the merge pass with its chain readers and free
+list (+10,950), the bus FIFOs (+2,700) and the macro input registers (+1,450).
+The active list at 48 entries and the BIST are smaller than first planned
+(−3,500). Hold buffers and the clock tree come on top, as given under Hold on
+macro inputs.
+
+Synthesis of the frozen RTL gives 46,420 cells, with the 4,542 synthesis buffers
+counted apart (run route-4), 6% above the estimate. The specification's limit
+of 64,000 synthesized cells is a ceiling above both figures, and sign-off allows
+1.5 times it.
