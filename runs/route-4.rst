@@ -6,8 +6,8 @@ RTL adds the blank lines after a list overflow and the ``OVERFLOW_BAND``
 register. It is the run whose database the later stages and the sign-off run
 use.
 
-Synthesis gave 46,420 cells with 7,897 flops (4,542 of the cells are
-buffers). The floorplan, derived from the south pad row and 53% starting
+Synthesis gave 46,420 cells with 7,897 flops, with the 4,542 synthesis
+buffers counted apart. The floorplan, derived from the south pad row and 53% starting
 utilization, came out one row taller than in run place-2::
 
   die width: 4790.40 um, core width: 4080.00 um
