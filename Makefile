@@ -177,8 +177,8 @@ signoff-early: place
 bench:
 	signoff run signoff/rotator.toml --only lock,design,bench,mutants,coverage --out $(abspath build/signoff/bench)
 
-ci: bench place signoff-early check-floorplan check-floorplan-fails check-floorplan-outline-fails \
-  check-scan check-scan-fails
+ci: bench unit-bench unit-bench-fails place signoff-early check-floorplan check-floorplan-fails \
+  check-floorplan-outline-fails check-scan check-scan-fails
 
 # Clock trees, routing and their reports
 # These stages run on eight threads, a count fixed so that runs repeat.
@@ -297,3 +297,24 @@ layout-picture: gds
 	@$(STAGE) $(STAMPS)/layout_picture $(BUILD_DIR)/final.png $(LOGS)/layout_picture.log \
 	  "$(STAMPS)/gds scripts/layout_picture.py" klayout -b -r scripts/layout_picture.py \
 	    -rd gds=$(BUILD_DIR)/final.gds -rd output=$(BUILD_DIR)/final.png
+
+# Unit testbenches
+# Each bench in tb/unit builds with Verilator on the kit's cell and SRAM
+# models and runs once. The failing case builds the register port bench on a
+# register bank whose IRQ_ENABLE resets to the wrong value.
+UNIT_BENCH = tb/unit/run_benches --threads 4
+.PHONY: unit-bench unit-bench-fails
+
+unit-bench:
+	@$(UNIT_BENCH) --work build/unit_bench
+
+unit-bench-fails:
+	@mkdir -p build/unit_bench_broken
+	@if $(UNIT_BENCH) --work build/unit_bench_broken --change rtl/register_bank.sv \
+	    tests/cases/unit_bench_irq_enable_reset.sed register_port | tee build/unit_bench_broken/run.log; then \
+	  echo "unit-bench-fails: the benches passed a register bank with a wrong IRQ_ENABLE reset"; exit 1; \
+	elif ! grep -q "^ERROR.*read of register 07: got 7, expected 3" build/unit_bench_broken/run.log; then \
+	  echo "unit-bench-fails: the register port bench failed, but not on IRQ_ENABLE"; exit 1; \
+	else \
+	  echo "unit-bench-fails: the register port bench failed on IRQ_ENABLE as expected"; \
+	fi

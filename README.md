@@ -70,7 +70,8 @@ You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Y
 | `make gds` | Streams the GDS and adds the seal ring, the kit's fill and the own Activ, GatPoly and metal fill |
 | `make layout-picture` | Draws the final GDS into `build/rotator/final.png` |
 | `make signoff-early` | Runs sign-off's early checks on the placed design |
-| `make ci` | What CI runs: the bench, mutants and coverage, placement and stitching, early sign-off, and the floorplan and scan checks with their failing cases |
+| `make unit-bench` | Builds and runs the five unit testbenches in `tb/unit/` |
+| `make ci` | What CI runs: the bench, mutants and coverage, the unit benches, placement and stitching, early sign-off, and the floorplan and scan checks with their failing cases |
 
 Every stage keeps its database in `build/rotator/` and runs again only when the
 contents of its inputs change. The stages after placement run on eight threads,
@@ -90,14 +91,16 @@ from `tests/cases/`.
 | Scan chains: count, ports, balance within 5%, ends, every flop on one chain | `make check-scan` | `make check-scan-fails` (an unbalanced chain, a chain ending on a synchronizer) |
 | Scan shift through every chain of the final netlist | `make scan-sim` | the same target, on a broken chain |
 | No control output unknown after reset, four-state Icarus simulation of the final netlist | `make four-state-sim` | `make four-state-sim-fails` (an undriven `ob_valid` flop) |
+| Unit testbenches in `tb/unit/` | `make unit-bench` | `make unit-bench-fails` (a register bank whose `IRQ_ENABLE` resets to 0x0007) |
 | Signal wires on Metal1 to Metal5 only, and pins above Metal5 only on bond pads; stands in for sign-off's `routing:top_layer` item, which counts the bond-pad terminals as routing | `make check-routing-layers` | `make check-routing-layers-fails` (signal wires moved to TopMetal1) |
 | DC current density of the supply grid, vias, pins and pad feed points against the technology LEF, from the IR check's current files | `make check-current-density` | `make check-current-density-fails` (one Metal5 segment at 1 A) |
 
 The README's test command is `make ci`.
 
-The benches in `tb/unit/` test single units while they are written. Neither CI
-nor sign-off runs them, and the Makefile has no target for them. All five
-passed in Verilator at commit 478d2e9, run by hand.
+The benches in `tb/unit/` test single units. `make unit-bench` builds each
+with Verilator on the kit's cell and SRAM models, runs it once and fails when
+any bench fails. All five pass, and the target takes under two minutes from a
+clean folder, so CI runs it. Sign-off does not run them.
 
 The `signoff` command is a tool this project needs. It is installed on the build machine, is not part of this repository, and judges what the flow builds.
 
