@@ -63,6 +63,7 @@ module rotator_tb;
   int          failures;
   bit          reset_has_acted;
   longint      core_cycles;
+  bit          core_clock_held;
 
   // Random numbers
   int unsigned random_state;
@@ -271,7 +272,7 @@ module rotator_tb;
   logic [31:0] spi_request_bits;
   logic [31:0] spi_reply_bits;
   int          spi_request_edges;
-  bit          spi_request_pending;
+  bit          spi_request_pending = 1'b0;
   real         spi_select_rise;
 
   // Run each frame in one process. Verilator inlines tasks at every call, so
@@ -361,7 +362,8 @@ module rotator_tb;
     SWEEP_OUTPUT_BEAT,
     SWEEP_ALL_WORD,
     SWEEP_ALL_BEAT,
-    SWEEP_CHIP_WITH_SOFT
+    SWEEP_CHIP_WITH_SOFT,
+    SWEEP_OUTPUT_RELEASE_BEAT
   } sweep_kind_t;
 
   // Bench procedures. They are static methods of a class because Verilator
@@ -660,6 +662,31 @@ module rotator_tb;
       count_band(b);
       expected_flags |= b.flags();
       write_register(ADDRESS_COMMAND, COMMAND_START);
+    endtask
+
+    // Queue a band's words and start it in the next frame, with its geometry already written
+    static task automatic start_band_now(band b, string what);
+      string difference;
+      b.evaluate();
+      if (!b.matches_pixel_rule(difference)) begin
+        fail($sformatf("model lines differ from the pixel rule at %s", difference));
+      end
+      if (shadow_rows != 16'(b.rows) || shadow_width != 16'(b.width)) begin
+        fail($sformatf("geometry %0d by %0d not written before the band", b.rows, b.width));
+      end
+      bands_started++;
+      note($sformatf("band %0d (%s): %s", bands_started, what, b.describe()));
+      queue_words(b);
+      expect_band(b, bands_started);
+      count_band(b);
+      expected_flags |= b.flags();
+      write_register(ADDRESS_COMMAND, COMMAND_START);
+    endtask
+
+    // Write a band's geometry ahead of its start
+    static task automatic write_geometry(band b);
+      write_register(ADDRESS_ROWS, 16'(b.rows));
+      write_register(ADDRESS_WIDTH, 16'(b.width));
     endtask
 
     // Wait until every word is sent, every band done, every line received and every credit back
@@ -1627,12 +1654,12 @@ module rotator_tb;
       real         release_delay;
       bits = 16'h0000;
       word_case = kind inside {SWEEP_CHIP_WORD, SWEEP_INPUT_WORD, SWEEP_CORE_WORD, SWEEP_ALL_WORD};
-      beat_case = kind inside {SWEEP_CHIP_BEAT, SWEEP_OUTPUT_BEAT, SWEEP_ALL_BEAT};
+      beat_case = kind inside {SWEEP_CHIP_BEAT, SWEEP_OUTPUT_BEAT, SWEEP_ALL_BEAT, SWEEP_OUTPUT_RELEASE_BEAT};
       chip_case = kind inside {SWEEP_CHIP_SPI, SWEEP_CHIP_WORD, SWEEP_CHIP_BEAT, SWEEP_CHIP_WITH_SOFT};
       case (kind)
         SWEEP_INPUT_WORD: bits = CONTROL_INPUT_RESET;
         SWEEP_CORE_WORD: bits = CONTROL_CORE_RESET;
-        SWEEP_OUTPUT_BEAT: bits = CONTROL_OUTPUT_RESET;
+        SWEEP_OUTPUT_BEAT, SWEEP_OUTPUT_RELEASE_BEAT: bits = CONTROL_OUTPUT_RESET;
         SWEEP_ALL_WORD, SWEEP_ALL_BEAT: bits = CONTROL_CORE_RESET | CONTROL_INPUT_RESET | CONTROL_OUTPUT_RESET;
         default: ;
       endcase
@@ -1684,8 +1711,14 @@ module rotator_tb;
       end
       edge_24 = frame_start + spi_half_period + 23.0 * 2.0 * spi_half_period;
 
-      // Reset, with the transfer at the offset from the asserting frame
-      if (beat_case) begin
+      // Reset, with the transfer at the offset from the asserting frame, or
+      // from the releasing frame. The releasing frame's edge 24 comes 24.5
+      // spi_sclk periods and the 100.5 ns gap between frames after the
+      // asserting frame's.
+      if (kind == SWEEP_OUTPUT_RELEASE_BEAT) begin
+        release_delay = edge_24 + 3.0 * spi_half_period + 100.5 + 23.0 * 2.0 * spi_half_period + offset
+                        - line_latency - $realtime;
+      end else if (beat_case) begin
         release_delay = edge_24 + offset - line_latency - $realtime;
       end else begin
         release_delay = edge_24 - 4.0 * 2.0 * spi_half_period + offset - $realtime;
@@ -1759,15 +1792,205 @@ module rotator_tb;
         kind = sweep_kind_t'(k);
         for (int step = 0; step < 8; step++) begin
           real offset;
-          offset = step * 1.13 * core_period + random_real(0.0, 2.0);
-          case (kind)
-            SWEEP_CHIP_SPI, SWEEP_CHIP_WITH_SOFT: offset += 190.0;
-            SWEEP_CHIP_WORD, SWEEP_INPUT_WORD, SWEEP_CORE_WORD, SWEEP_ALL_WORD: offset += 150.0;
-            default: offset -= 10.0;
-          endcase
+          offset = sweep_offset(kind, step);
           note($sformatf("sweep %s at offset %0.1f ns", kind.name(), offset));
           sweep_point(kind, offset);
         end
+      end
+    endtask
+
+    // Offset of a sweep step from its SPI edge
+    static function automatic real sweep_offset(sweep_kind_t kind, real step);
+      real offset;
+      offset = step * 1.13 * core_period + random_real(0.0, 2.0);
+      case (kind)
+        SWEEP_CHIP_SPI, SWEEP_CHIP_WITH_SOFT: offset += 190.0;
+        SWEEP_CHIP_WORD, SWEEP_INPUT_WORD, SWEEP_CORE_WORD, SWEEP_ALL_WORD: offset += 150.0;
+
+        // The FIFO's write side leaves reset two core cycles after the write
+        // lands, and a line word reaches the bus about three ob_clk_src
+        // cycles after it enters the FIFO.
+        SWEEP_OUTPUT_RELEASE_BEAT: offset += 60.0;
+        default: offset -= 10.0;
+      endcase
+      return offset;
+    endfunction
+
+    // rst_n with clk_core stopped
+    // rst_n is asserted at once in every domain, so it must clear the chip
+    // while clk_core stands still, as at power-up before the core clock
+    // starts. The band before leaves five line words through the output FIFO,
+    // and the output port leaves reset and gets credit while the core clock is
+    // still held, so a FIFO write side that has not been cleared sends them
+    // again.
+    static task automatic test_clock_held();
+      band b;
+      reset_chip();
+      grant_window = 64;
+      grant_enabled = 1;
+      b = random_band(20, 5, 0);
+      start_band(b, "five line words before the held clock");
+      wait_idle(3000.0, "band before the held clock");
+      check_flags("band before the held clock");
+      note("clk_core held low, rst_n low for 100 ns, clk_core held 300 ns more");
+      @(negedge clk_core);
+      core_clock_held = 1;
+      #(2.0 * core_period);
+      pulse_reset(100.0);
+      #300.0;
+      note($sformatf("%0d beats granted and %0d received while clk_core was held", beats_granted, beats_received));
+      if (beats_granted == 0) begin
+        fail("no output credit granted while clk_core was held");
+      end
+      if (beats_received != 0) begin
+        fail($sformatf("%0d beats sent after rst_n while clk_core was held", beats_received));
+      end
+      core_clock_held = 0;
+      #100.0;
+      expect_register(ADDRESS_ID, ID_VALUE, 16'hFFFF, "first access after the held clock");
+      expect_reset_values("after rst_n with clk_core held");
+      start_band(random_band(20, 5, 0), "band after the held clock");
+      start_band(random_band(300, 40, 0), "band after the held clock");
+      wait_idle(3000.0, "bands after the held clock");
+      check_flags("bands after the held clock");
+    endtask
+
+    // An access in the first cycle after each reset ends
+    static task automatic test_first_access();
+      band    b;
+      int     beats;
+      realtime deadline;
+      reset_chip();
+      measure_line_latency();
+      sender_gap_percent = 0;
+
+      // After rst_n: SPI at once, a word for the fourth ib_clk edge and a
+      // credit toggle just after the fourth ob_clk_src edge
+      // The band is one line of four beats, and the toggle at the fourth edge
+      // is its only credit, so every beat shows that the toggle was counted.
+      b = random_band(64, 1, 0);
+      b.evaluate();
+      grant_enabled = 0;
+      wait_output_quiet(500.0, 100.0, "output before rst_n");
+      fork
+        begin
+          wait (rst_n === 1'b0);
+          #50.0;
+          queue_words(b);
+          wait (rst_n === 1'b1);
+          repeat (3) @(posedge ib_clk);
+          #(5.0);
+          if (ib_valid !== 1'b1) begin
+            fail("no word driven for the fourth ib_clk edge after rst_n");
+          end
+        end
+        begin
+          wait (rst_n === 1'b0);
+          wait (rst_n === 1'b1);
+          repeat (4) @(posedge ob_clk_src);
+          #0.5;
+          ob_credit = ~ob_credit;
+          beats_granted += CREDIT_WORDS;
+          last_output_credit_edge = $realtime;
+        end
+      join_none
+      note("rst_n for 100 ns, then SPI at once, a word at the fourth ib_clk edge, credit at the fourth ob_clk_src edge");
+      pulse_reset(100.0);
+      bands_started++;
+      expect_band(b, bands_started);
+      count_band(b);
+      expected_flags |= b.flags();
+      write_geometry(b);
+      write_register(ADDRESS_COMMAND, COMMAND_START);
+      deadline = $realtime + 100000.0;
+      while (expected_beats.size() > 0 && $realtime < deadline) begin
+        #100.0;
+      end
+      beats = int'(beats_received);
+      note($sformatf("%0d beats received on the credit of the toggle at the fourth ob_clk_src edge", beats));
+      if (beats != CREDIT_WORDS || beats_granted != CREDIT_WORDS) begin
+        fail($sformatf("%0d beats received and %0d granted after rst_n, expected %0d", beats, beats_granted,
+                       CREDIT_WORDS));
+      end
+      grant_enabled = 1;
+      wait_idle(3000.0, "band after rst_n");
+      check_flags("band after rst_n");
+
+      // START and BIST_START in the frame after the core reset's releasing frame
+      b = random_band(100, 30, 0);
+      write_geometry(b);
+      note("START in the first frame after a core reset");
+      soft_reset(CONTROL_CORE_RESET);
+      start_band_now(b, "started in the first frame after a core reset");
+      wait_idle(3000.0, "band started after a core reset");
+      check_flags("band started in the first frame after a core reset");
+      note("BIST_START in the first frame after a core reset");
+      soft_reset(CONTROL_CORE_RESET);
+      write_register(ADDRESS_COMMAND, COMMAND_BIST_START);
+      expect_register(ADDRESS_STATUS, STATUS_BIST_BUSY, STATUS_BIST_BUSY, "BIST_START in the first frame after a core reset");
+      wait_status(STATUS_BIST_BUSY, 16'h0000, 400.0, "BIST to finish");
+      expect_register(ADDRESS_BIST_PASS, BIST_ALL_PASS, 16'hFFFF, "BIST started after a core reset");
+      expected_flags = FLAG_BIST_DONE;
+      check_flags("BIST started in the first frame after a core reset");
+
+      // A word on the first ib_clk edge 150 ns after the input port reset's releasing frame
+      b = random_band(60, 40, 0);
+      write_geometry(b);
+      note("words from the first ib_clk edge 150 ns after an input port reset");
+      soft_reset(CONTROL_INPUT_RESET);
+      fork
+        begin
+          while ($realtime < input_accept_time) begin
+            #1.0;
+          end
+          @(posedge ib_clk);
+          if (ib_valid !== 1'b1) begin
+            fail("no word driven for the first ib_clk edge 150 ns after the input port reset");
+          end
+        end
+      join_none
+      start_band_now(b, "words from the first edge after an input port reset");
+      wait_idle(3000.0, "band after an input port reset");
+      check_flags("band after an input port reset");
+      sender_gap_percent = 10;
+
+      // Line words that reach the output port as its reset is released
+      for (int step = 0; step < 8; step++) begin
+        real offset;
+        offset = sweep_offset(SWEEP_OUTPUT_RELEASE_BEAT, step);
+        note($sformatf("beat at offset %0.1f ns from edge 24 of the output port reset's releasing frame", offset));
+        sweep_point(SWEEP_OUTPUT_RELEASE_BEAT, offset);
+      end
+    endtask
+
+    // Each reset at its minimum length from a random start state
+    // Bands with random geometry, receiver and flags bring the chip to a
+    // state that no earlier reset has set, and the reset then comes at a
+    // random point of a transfer between clocks.
+    static task automatic test_random_start();
+      sweep_kind_t kinds[$];
+      int          rows;
+      int          width;
+      kinds = '{SWEEP_CHIP_WORD, SWEEP_CHIP_BEAT, SWEEP_CORE_WORD, SWEEP_INPUT_WORD, SWEEP_OUTPUT_BEAT,
+                SWEEP_ALL_WORD, SWEEP_ALL_BEAT, SWEEP_CHIP_WITH_SOFT};
+      reset_chip(100.0);
+      measure_line_latency();
+      foreach (kinds[i]) begin
+        real offset;
+        vary_receiver = 1;
+        for (int n = random_range(1, 3); n > 0; n--) begin
+          random_geometry(rows, width);
+          sender_gap_percent = random_range(0, 40);
+          start_band(random_band(rows, width, random_range(0, 1)), "random start state");
+        end
+        wait_idle(5000.0, "random start state");
+        vary_receiver = 0;
+        grant_enabled = 1;
+        sender_gap_percent = 10;
+        offset = sweep_offset(kinds[i], random_real(0.0, 8.0));
+        note($sformatf("%s from a random start state at offset %0.1f ns, flags %h left set", kinds[i].name(), offset,
+                       expected_flags));
+        sweep_point(kinds[i], offset);
       end
     endtask
 
@@ -2134,6 +2357,28 @@ module rotator_tb;
       check_flags("mixed workload");
     endtask
 
+    // Run one test by name
+    static task automatic run_test();
+      case (test_name)
+        "random": test_random();
+        "geometry": test_geometry();
+        "dense": test_dense();
+        "capacity": test_capacity();
+        "depth": test_depth();
+        "core_reset": test_core_reset();
+        "port_resets": test_port_resets();
+        "chip_reset": test_chip_reset();
+        "clock_held": test_clock_held();
+        "first_access": test_first_access();
+        "reset_sweep": test_reset_sweep();
+        "random_start": test_random_start();
+        "bist": test_bist();
+        "registers": test_registers();
+        "workload": test_workload();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    endtask
+
   endclass
 
   // ---------------------------------------------------------------------------
@@ -2141,9 +2386,10 @@ module rotator_tb;
   // ---------------------------------------------------------------------------
 
   initial begin
-    real core_phase;
-    real ib_phase;
-    real ob_phase;
+    real   core_phase;
+    real   ib_phase;
+    real   ob_phase;
+    string tests[$];
 
     // Settings from the plusargs
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2180,7 +2426,7 @@ module rotator_tb;
     ib_data = 16'h0000;
     ob_credit = 1'b0;
     spi_sclk = 1'b0;
-    spi_cs_n = 1'b1;
+    spi_cs_n = 1'b0;
     spi_mosi = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -2189,6 +2435,7 @@ module rotator_tb;
     failures = 0;
     reset_has_acted = 0;
     core_cycles = 0;
+    core_clock_held = 0;
     input_credit = INPUT_FIFO_DEPTH;
     sender_enabled = 1;
     sender_gap_percent = 10;
@@ -2222,7 +2469,11 @@ module rotator_tb;
         #(core_phase);
         forever begin
           #(core_period / 2.0);
-          clk_core = ~clk_core;
+
+          // Stop low while the bench holds the core clock
+          if (!core_clock_held || clk_core) begin
+            clk_core = ~clk_core;
+          end
         end
       end
       begin
@@ -2247,26 +2498,29 @@ module rotator_tb;
     join_none
 
     // First reset from an unknown state
-    #(bench::random_real(20.0, 40.0));
+    // spi_cs_n starts low and rises before rst_n falls. The SPI frame reset
+    // is low while spi_cs_n is high, and Verilator, which starts every flop
+    // from a two-state value, gives a reset that is low from time 0 no
+    // falling edge, so the frame logic would keep its random start.
+    #(bench::random_real(5.0, 15.0));
+    spi_cs_n = 1'b1;
+    #(bench::random_real(15.0, 25.0));
     rst_n = 1'b0;
     #(bench::random_real(100.0, 200.0));
 
     bench::check_model();
+
+    // Run the named test, and in some runs further tests after it
     case (test_name)
-      "random": bench::test_random();
-      "geometry": bench::test_geometry();
-      "dense": bench::test_dense();
-      "capacity": bench::test_capacity();
-      "depth": bench::test_depth();
-      "core_reset": bench::test_core_reset();
-      "port_resets": bench::test_port_resets();
-      "chip_reset": bench::test_chip_reset();
-      "reset_sweep": bench::test_reset_sweep();
-      "bist": bench::test_bist();
-      "registers": bench::test_registers();
-      "workload": bench::test_workload();
-      default: bench::fail($sformatf("unknown test %s", test_name));
+      "chip_reset": tests = '{"chip_reset", "clock_held", "first_access"};
+      "reset_sweep": tests = '{"reset_sweep", "random_start"};
+      default: tests = '{test_name};
     endcase
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      bench::note("start");
+      bench::run_test();
+    end
     bench::note($sformatf("done: %0d bands, %0d words sent, %0d beats received", bands_started, words_sent,
                    beats_received));
     bench::finish_run();
