@@ -270,12 +270,18 @@ merge figure covers the first bucket alone. The same run prints a lower bound fo
 the merge over all three buckets, 950.1 records per 1,000 cycles, which also
 holds the sweep of the first two buckets and so sits close to the limit too.
 
-One mutant of the sign-off draw survives in control logic. It leaves the second
-stage of the output port's reset synchronizer without its reset, so that an
-output port reset reaches the port one ``ob_clk_src`` cycle later. The port
-cannot tell this from the pins, because the interface leaves the landing of a
-soft-reset write open by several core cycles, and in test mode the synchronizer
-is bypassed. No bench run catches it, and the mutant bars are met without it.
+Up to run signoff-4, one mutant of the sign-off draw survived in control
+logic. It leaves the second stage of the core clock's output reset synchronizer
+without its reset, so that the write side of the output FIFO enters reset one
+``clk_core`` edge late. With the core clock running, the pins cannot show this,
+because the core is in reset too when ``rst_n`` falls, and the interface leaves
+the landing of a soft-reset write open by several core cycles. Test
+``clock_held`` holds ``clk_core`` still through ``rst_n`` and for 300 ns after
+it, and the output port, which leaves reset on its own clock, then sends the
+line words that the uncleared write pointer still shows. The test rests on the
+interface's rule that ``rst_n`` is asserted at once, and catches the mutant in
+run bench-5. The interface does not state in so many words that ``clk_core``
+may stop during ``rst_n``.
 
 The routed design misses setup at the slow corner by a small margin. Up to run
 signoff-2 the flow estimated wires at the platform's nominal figures, and

@@ -522,6 +522,93 @@ harmless, because the bucket valid bits are flops that the same reset clears, so
 no band reads a word that it has not written. The pass and fail bits in the
 register port survive the core reset.
 
+Reset tests
+-----------
+
+The top-level testbench tests each reset case that the requirements name. A
+test is selected by the testbench's ``+test`` argument. Sign-off runs twelve
+tests by name, and two of its runs go on to further tests, so the table gives
+both the test and the sign-off run that includes it. Every test in the table
+passes on the RTL.
+
+.. list-table:: Reset cases and their tests
+   :header-rows: 1
+   :widths: 24 16 14 46
+
+   * - Case
+     - Test
+     - Sign-off run
+     - What the test does
+   * - ``rst_n`` alone, in mid-traffic
+     - ``chip_reset``
+     - ``chip_reset``
+     - Cuts lines and a load four times, with ``ob_credit`` high and low, then
+       checks the reset values and a band after it
+   * - ``rst_n`` with ``clk_core`` stopped
+     - ``clock_held``
+     - ``chip_reset``
+     - Holds ``clk_core`` low through a 100 ns ``rst_n`` and for 300 ns after
+       it, as at power-up before the core clock starts, while the output port
+       gets credit. ``rst_n`` is asserted at once, so no beat may come.
+   * - ``CORE_RESET`` alone, in mid-traffic
+     - ``core_reset``
+     - ``core_reset``
+     - Cuts a load and a line, then checks the band number and the bands after
+       it
+   * - ``INPUT_RESET`` and ``OUTPUT_RESET`` alone, in mid-traffic
+     - ``port_resets``
+     - ``port_resets``
+     - Each port reset alone with its credit line high and low, and two in a
+       row with ``ob_credit`` toggled during each
+   * - First access after ``rst_n``
+     - ``first_access``
+     - ``chip_reset``
+     - An SPI frame at once, a word sampled on the fourth ``ib_clk`` edge, and a
+       toggle of ``ob_credit`` just after the fourth ``ob_clk_src`` edge, which
+       is the only credit for a line of four beats
+   * - First access after ``CORE_RESET``
+     - ``first_access``
+     - ``chip_reset``
+     - ``START``, and then ``BIST_START``, in the first frame after the
+       releasing frame, each accepted
+   * - First access after ``INPUT_RESET``
+     - ``first_access``
+     - ``chip_reset``
+     - A band's first word sampled on the first ``ib_clk`` edge 150 ns after
+       the releasing frame ends
+   * - First access after ``OUTPUT_RESET``
+     - ``first_access``
+     - ``chip_reset``
+     - Two one-beat lines that reach the port at eight offsets, 60 to 160 ns
+       after edge 24 of the releasing frame. Each line comes whole or not at
+       all, and the next band comes whole.
+   * - Each reset at its minimum length, alone
+     - ``reset_sweep``
+     - ``reset_sweep``
+     - ``rst_n`` low for 100 ns, and each soft reset asserted and released by
+       two frames in a row
+   * - Resets at their minimum length, together
+     - ``reset_sweep``
+     - ``reset_sweep``
+     - All three soft resets in one write, and ``rst_n`` while all three are
+       held
+   * - Each cycle of a transfer between clocks
+     - ``reset_sweep``
+     - ``reset_sweep``
+     - Nine kinds of reset, each at eight offsets 1.13 core cycles apart, across
+       an SPI frame, an input word and a line beat crossing their clocks
+   * - Random start state
+     - ``random_start``
+     - ``reset_sweep``
+     - Random bands, receiver, geometry, ``IRQ_ENABLE`` and flags left set,
+       then each reset alone and together at its minimum length, at a random
+       offset of a transfer
+
+The testbench starts flops and memories from random values only when the
+simulator is given ``+verilator+rand+reset+2``, which the sign-off runs do not
+pass. Sign-off's gate-level check runs every test from three random starts and
+from all ones.
+
 
 Floorplan
 =========

@@ -261,6 +261,15 @@ global-route estimate after placement. DRC is not run before routing.
      - not run
      - clean with density rules; LVS clean
      - 1.122
+   * - bench-5
+     - fa17d1f
+     - testbench, mutants and coverage on the RTL; SIGNOFF PARTIAL, 20 of 20 control mutants caught
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
 
 Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
 `place-2 <place-2.rst>`_, `stitch-1 <stitch-1.rst>`_, `cts-1 <cts-1.rst>`_, `cts-2 <cts-2.rst>`_,
@@ -270,7 +279,7 @@ Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
 `eco-2 <eco-2.rst>`_, `final-1 <final-1.rst>`_, `signoff-1 <signoff-1.rst>`_,
 `signoff-2 <signoff-2.rst>`_, `route-5 <route-5.rst>`_, `eco-3 <eco-3.rst>`_,
 `final-2 <final-2.rst>`_, `signoff-3 <signoff-3.rst>`_, `eco-4 <eco-4.rst>`_,
-`signoff-4 <signoff-4.rst>`_.
+`signoff-4 <signoff-4.rst>`_, `bench-5 <bench-5.rst>`_.
 
 From cts-1 on, clocks are propagated, each corner is timed in a session of
 its own, and the rows give the slow corner's setup and both corners' hold.

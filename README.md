@@ -31,7 +31,8 @@ The die outline, from the south pad row and 53% starting utilization, is
 ## Targets and results
 
 Figures come from the runs recorded in `runs/` on the frozen RTL (runs
-route-5, eco-4, final-3 and signoff-4, at commit ec7a1ab) and from `make bench`.
+route-5, eco-4, final-3 and signoff-4, at commit ec7a1ab, and bench-5 for the
+testbench).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,10 +41,10 @@ route-5, eco-4, final-3 and signoff-4, at commit ec7a1ab) and from `make bench`.
 | Output bus against `ob_clk` at 10 pF | output delay 5.0 ns, hold 1.0 ns | setup met; hold misses by 0.69 ns slow and 1.13 ns fast | signoff-4 |
 | Slew, capacitance and fanout | Liberty and SDC limits | no pin over slew; 1 pin at 311.8 fF against 300 fF at the slow corner | signoff-4 |
 | Clock slew | 150 ps | 158.5 ps at one flop at the typical corner; slow and fast pass | signoff-4 |
-| Record throughput, dense band | `records_per_kcycle` at least 950 | 951 | `make bench`, `+test=workload` |
-| Output bus use, sparse band | `out_busy_pct` at least 95 | 100 | `make bench`, `+test=workload` |
-| Memory BIST of all 12 macros | `bist_cycles` at most 30,000 | 20,495 | `make bench`, `+test=workload` |
-| Bench runs, mutants, coverage | all pass; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | all pass; one survivor in control logic; 99.9% of lines, 99.4% of branches | signoff-4 |
+| Record throughput, dense band | `records_per_kcycle` at least 950 | 953 (951 before the testbench's clock phases moved) | bench-5, `+test=workload` |
+| Output bus use, sparse band | `out_busy_pct` at least 95 | 100 | bench-5, `+test=workload` |
+| Memory BIST of all 12 macros | `bist_cycles` at most 30,000 | 20,495 | bench-5, `+test=workload` |
+| Bench runs, mutants, coverage | all pass; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | all pass; 30 of 30 and 20 of 20 mutants caught; 99.9% of lines, 99.4% of branches | bench-5 |
 | Gate-level simulation, equivalence, crossings, structure | pass | pass | signoff-4 |
 | Synthesized size | about 32,000 cells | 46,420 at `ACTIVE_DEPTH` 48, 4,542 of them buffers | route-4 |
 | Starting utilization | 53% | 52.9% | route-5 |
@@ -99,8 +100,8 @@ The README's test command is `make ci`.
 
 The benches in `tb/unit/` test single units. `make unit-bench` builds each
 with Verilator on the kit's cell and SRAM models, runs it once and fails when
-any bench fails. All five pass, and the target takes under two minutes from a
-clean folder, so CI runs it. Sign-off does not run them.
+any bench fails. All five pass, and the target takes about two minutes from
+a clean folder, so CI runs it. Sign-off does not run them.
 
 The `signoff` command is a tool this project needs. It is installed on the build machine, is not part of this repository, and judges what the flow builds.
 
