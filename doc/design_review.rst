@@ -36,7 +36,7 @@ status means that the covering flow run or report has not been recorded here.
        column tail, wrote whole words and had a write queue for each macro. The
        margin is thin (see Weaknesses).
      - ``+test=dense``, and ``records_per_kcycle`` in ``+test=workload``
-     - Passed, 951 against a limit of 950
+     - Passed, 951 to 953 against a limit of 950 (runs signoff-4 and bench-5)
    * - R2
      - serious
      - A record in row 1,023 toggles row 1,024, which wraps to row 0 in a 10-bit
@@ -260,14 +260,16 @@ Weaknesses
 
 The dense band clears its throughput limit by a thin margin. Runs
 ``+test=dense`` and ``+test=workload`` measure ``records_per_kcycle`` from the
-pins at 951, against a limit of 950, which leaves about 0.1% in hand. The figure
+pins at 951 to 953, against a limit of 950, which leaves 0.1% to 0.3% in hand.
+The testbench's clock phases alone move the figure by about two (runs
+signoff-4 and bench-5, on the same RTL). The figure
 depends on the arbitration of the sorting half's macros, in which a merge write
 wins and a chain reader retries in the next cycle, and on the free list that
 feeds the merge its blocks. A change to either, to the read latency of the
 macros, or to the order in which a dense band's blocks are used can move it below
 the limit, so the figure must be measured again after any such change. The
 merge figure covers the first bucket alone. The same run prints a lower bound for
-the merge over all three buckets, 950.1 records per 1,000 cycles, which also
+the merge over all three buckets, 950.1 to 950.9 records per 1,000 cycles, which also
 holds the sweep of the first two buckets and so sits close to the limit too.
 
 Up to run signoff-4, one mutant of the sign-off draw survived in control
