@@ -31,7 +31,8 @@ The die outline, from the south pad row and 53% starting utilization, is
 ## Targets and results
 
 Figures come from the runs recorded in `runs/` on the frozen RTL (runs
-route-5, eco-4, final-3 and signoff-4, at commit ec7a1ab) and from `make bench`.
+route-5, eco-4, final-3 and signoff-4, at commit ec7a1ab, and bench-5 for the
+testbench).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,10 +41,10 @@ route-5, eco-4, final-3 and signoff-4, at commit ec7a1ab) and from `make bench`.
 | Output bus against `ob_clk` at 10 pF | output delay 5.0 ns, hold 1.0 ns | setup met; hold misses by 0.69 ns slow and 1.13 ns fast | signoff-4 |
 | Slew, capacitance and fanout | Liberty and SDC limits | no pin over slew; 1 pin at 311.8 fF against 300 fF at the slow corner | signoff-4 |
 | Clock slew | 150 ps | 158.5 ps at one flop at the typical corner; slow and fast pass | signoff-4 |
-| Record throughput, dense band | `records_per_kcycle` at least 950 | 951 | `make bench`, `+test=workload` |
-| Output bus use, sparse band | `out_busy_pct` at least 95 | 100 | `make bench`, `+test=workload` |
-| Memory BIST of all 12 macros | `bist_cycles` at most 30,000 | 20,495 | `make bench`, `+test=workload` |
-| Bench runs, mutants, coverage | all pass; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | all pass; one survivor in control logic; 99.9% of lines, 99.4% of branches | signoff-4 |
+| Record throughput, dense band | `records_per_kcycle` at least 950 | 953 (951 before the testbench's clock phases moved) | bench-5, `+test=workload` |
+| Output bus use, sparse band | `out_busy_pct` at least 95 | 100 | bench-5, `+test=workload` |
+| Memory BIST of all 12 macros | `bist_cycles` at most 30,000 | 20,495 | bench-5, `+test=workload` |
+| Bench runs, mutants, coverage | all pass; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | all pass; 30 of 30 and 20 of 20 mutants caught; 99.9% of lines, 99.4% of branches | bench-5 |
 | Gate-level simulation, equivalence, crossings, structure | pass | pass | signoff-4 |
 | Synthesized size | at most 96,000 cells, 1.5 times the specification's 64,000; estimate about 44,000 | 46,420 at `ACTIVE_DEPTH` 48, with the 4,542 synthesis buffers counted apart | route-4; size check passes in signoff-4 |
 | Starting utilization | 53% | 52.9% | route-5 |
@@ -97,7 +98,8 @@ You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Y
 | `make gds` | Streams the GDS and adds the seal ring, the kit's fill and the own Activ, GatPoly and metal fill |
 | `make layout-picture` | Draws the final GDS into `build/rotator/final.png` |
 | `make signoff-early` | Runs sign-off's early checks on the placed design |
-| `make ci` | What CI runs: the bench, mutants and coverage, placement and stitching, early sign-off, and the floorplan and scan checks with their failing cases |
+| `make unit-bench` | Builds and runs the five unit testbenches in `tb/unit/` |
+| `make ci` | What CI runs: the bench, mutants and coverage, the unit benches, placement and stitching, early sign-off, and the floorplan and scan checks with their failing cases |
 
 Every stage keeps its database in `build/rotator/` and runs again only when the
 contents of its inputs change. The stages after placement run on eight threads,
@@ -117,14 +119,16 @@ from `tests/cases/`.
 | Scan chains: count, ports, balance within 5%, ends, every flop on one chain | `make check-scan` | `make check-scan-fails` (an unbalanced chain, a chain ending on a synchronizer) |
 | Scan shift through every chain of the final netlist | `make scan-sim` | the same target, on a broken chain |
 | No control output unknown after reset, four-state Icarus simulation of the final netlist | `make four-state-sim` | `make four-state-sim-fails` (an undriven `ob_valid` flop) |
+| Unit testbenches in `tb/unit/` | `make unit-bench` | `make unit-bench-fails` (a register bank whose `IRQ_ENABLE` resets to 0x0007) |
 | Signal wires on Metal1 to Metal5 only, and pins above Metal5 only on bond pads; stands in for sign-off's `routing:top_layer` item, which counts the bond-pad terminals as routing | `make check-routing-layers` | `make check-routing-layers-fails` (signal wires moved to TopMetal1) |
 | DC current density of the supply grid, vias, pins and pad feed points against the technology LEF, from the IR check's current files | `make check-current-density` | `make check-current-density-fails` (one Metal5 segment at 1 A) |
 
 The README's test command is `make ci`.
 
-The benches in `tb/unit/` test single units while they are written. Neither CI
-nor sign-off runs them, and the Makefile has no target for them. All five
-passed in Verilator at commit 478d2e9, run by hand.
+The benches in `tb/unit/` test single units. `make unit-bench` builds each
+with Verilator on the kit's cell and SRAM models, runs it once and fails when
+any bench fails. All five pass, and the target takes about two minutes from
+a clean folder, so CI runs it. Sign-off does not run them.
 
 The `signoff` command is a tool this project needs. It is installed on the build machine, is not part of this repository, and judges what the flow builds.
 
