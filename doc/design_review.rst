@@ -300,3 +300,232 @@ floorplan, and the kit's extra DRC rules found 3,208 Metal1 spacing and 8 well
 spacing markers on their seams (run signoff-1). They now stand 5 µm apart. The
 extra rules are left out of sign-off from run signoff-2 on, as a release run
 leaves them out above 10,000 cells, so no run has yet shown the seams clean.
+
+
+Output bus clock scheme
+=======================
+
+The output bus now launches on the rising edge of ``ob_clk_src``, and the chip
+forwards ``ob_clk_src`` inverted through a chain of delay cells, so that the
+receiver samples each beat about half a period after it was launched. This
+section records an independent reading of the scheme and its derivation against
+the output bus requirement (5.0 ns of output delay and 1.0 ns of hold against
+the forwarded clock at 10 pF, at every corner).
+
+The reading took in the requirements, the Band rotator specification (section
+Output bus window), the Band rotator interface (the rows of ``ob_clk_src`` and
+``ob_clk``, the paragraph on the clocks and section Output bus), the changes to
+the RTL, the functional and shift constraints and the testbench that brought
+the scheme in, and the clock tree script's steps that give the output bus its
+own branch, delay the forwarded clock and hang the branch at the domain's mean
+arrival. The Liberty views of the kit's cells and I/O pads were read for the
+chain and the pads.
+
+The figures below come from a small OpenSTA case of the bus clocking alone,
+which is not part of the repository. It holds the ``ob_clk_src`` input pad, the
+clock mux, four ``sg13g2_buf_16`` as the tree, one launch flop with its output
+pad, and the inverter, delay cells, ``sg13g2_buf_4`` and output pad of
+``ob_clk``. It takes the functional constraints' clocks, uncertainties, 5%
+derates, 1.0 ns input transition and 10 pF loads, and has no wires. *Δ* is
+read from it as the difference between ``ob_clk``'s arrival at its pin with the
+inversion and with the same edge, and the bounds are then taken with the *w* of
+the specification's table. All figures are estimates.
+
+The case confirms the constraints' arithmetic. With ``ob_clk`` generated with
+``-invert``, a plain check runs from the launch at 0 ns to the capture at 5 ns
+for setup and from the launch at 10 ns to the capture at 5 ns for hold, so no
+multicycle path or other exception is needed. The uncertainty of ``ob_clk``
+(0.5 ns for setup and 0.25 ns for hold) is the one applied, and it carries the
+specified 0.2 ns of duty cycle on top of the requirement's 0.3 ns and 0.05 ns.
+The specification's sign conventions, its bounds of 1.05 and 4.70 ns and the
+four bounds in its table are right. Test mode is not harmed. In shift mode
+``ob_clk`` is ``clk_core`` inverted and delayed, the shift constraints now say
+so, and the scan outputs on ``ob_data[7:0]`` are still timed against
+``clk_core``, which is what the tester uses.
+
+The receiver sees the same interface as before, with each beat changing 1.0
+to 5.0 ns after a rising edge of ``ob_clk`` and sampled on the next one. It
+does so only while the board's source keeps conditions that the requirements do
+not give. Findings O1 to O3 are about those conditions and about the size of the
+chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or open question
+     - Covered by
+     - Status
+   * - O1
+     - serious
+     - *Δ* leaves out the shared clock path's falling delay. The launch takes
+       the rising edge of ``ob_clk_src`` and ``ob_clk`` the falling one, and at
+       the constraints' 1.0 ns board edge the Liberty view of
+       ``sg13g2_IOPadIn`` gives a falling delay about 0.8 ns (fast) and 1.2 ns
+       (slow) longer than its rising delay. With four delay cells, *Δ* comes
+       out 1.88 ns at the fast corner (early) and 3.88 ns at the slow corner
+       (late), where the table has 1.4 and 3.2 ns. The inverter and chain alone
+       give 1.00 and 2.57 ns. The slow corner's hold bound of 3.62 ns is
+       exceeded by 0.26 ns, so the bus misses hold at the slow corner.
+     - Take *Δ* as the whole difference in ``ob_clk``'s arrival at its pin,
+       with the input pad, the mux and the tree, and size the chain from it.
+       Three ``sg13g2_dlygate4sd3_1`` give 1.65 ns (fast, early), 2.97 ns
+       (slow, early) and 3.29 ns (slow, late). That leaves 0.32 ns on the fast
+       setup bound, 0.15 ns on the slow setup bound and 0.33 ns on the slow
+       hold bound.
+     - Routed timing of the output bus at both corners
+     - Open, no run yet with the inverted clock
+   * - O2
+     - serious
+     - The window depends on the edge rate of ``ob_clk_src``, which no document
+       gives. The input pad's falling delay grows with the input transition and
+       its rising delay does not, so ``ob_clk`` moves against the data. From a
+       0.2 ns to a 2.0 ns edge, *Δ* grows by 1.2 ns at the fast corner and
+       1.3 ns at the slow corner (table below). With the same edge, the pad was
+       common to data and clock and the edge rate did not count.
+     - State a transition range for ``ob_clk_src`` beside its high time, and
+       time the bus at both ends of it, for example with
+       ``set_input_transition -min`` and ``-max`` on ``ob_clk_src``. Three cells
+       fit about 0.8 to 1.4 ns. Note that in the case, a transition set after
+       the first timing update changed the reported slew but not the pad's
+       delay, so the range must be set before any timing is read.
+     - Routed timing at both ends of the stated range
+     - Open
+   * - O3
+     - serious
+     - The requirements give the output clock as 100 MHz from a board source,
+       with no duty cycle. The scheme needs a high time of 4.8 to 5.2 ns. With
+       an ideal chain and no other margin, the slow corner alone allows at most
+       about 0.44 ns of deviation (a duty cycle of 45.6 to 54.4%), from
+       2.62 + *δ* ≤ *Δ*\ :sub:`early` and 1.105 *Δ*\ :sub:`early` ≤ 3.82 − *δ*.
+       A source specified at 45 to 55% therefore fails with any chain.
+     - Open question for the customer, who must accept the duty cycle and the
+       edge rate as conditions of the output bus requirement. The interface
+       states the duty cycle in the ports table and the clocks paragraph, but
+       not at what level it is measured. The integration notes' clock table
+       still calls ``ob_clk`` a copy of ``ob_clk_src`` and gives neither the
+       duty cycle nor the inversion.
+     - Interface and integration notes
+     - Open
+   * - O4
+     - minor
+     - The derivation names the fast corner's setup bound and the slow corner's
+       hold bound as the binding pair and leaves out the slow corner's setup
+       bound, which must hold with the early *Δ*. By the table's own figures,
+       3.2 ns late is about 2.90 ns early, only 0.08 ns above the bound of
+       2.82 ns, as tight as the fast setup bound. With the whole *Δ*, the slow
+       corner's late *Δ* is about 2.1 times the fast corner's early one rather
+       than 2.4, and the slow corner sets both bounds, since its early and late
+       *Δ* differ by about 0.35 ns. The table gives 1.4 ns at the fast corner and the clock tree
+       script's comment gives 1.3 ns.
+     - Give the four bounds, setup with the early *Δ* and hold with the late
+       *Δ* at each corner, in place of the ratio argument, and one figure for
+       the chain.
+     - Specification, section Output bus window
+     - Open
+   * - O5
+     - minor
+     - The stage report's line "output bus changes from ... after the ob_clk
+       edge" subtracts the clock's network delay from the data arrival and
+       leaves out the edge times. This held while launch and capture shared the
+       edge, but now the hold path launches at 10 ns and captures at 5 ns. In
+       the case it prints 7.561 to −1.392 ns at the fast corner, where the
+       window is 2.56 to 3.61 ns. Its "late" and "early" labels for ``ob_clk``
+       are also swapped, as the setup path's capture clock is the early one.
+       The output bus is left out of repair in every stage, so this line and
+       sign-off are the only places where it is judged.
+     - Count from the capture edge: the data arrival less the edge and the
+       clock's delay on the hold path, and the same plus 10 ns on the setup
+       path.
+     - Stage report of the next run
+     - Open
+   * - O6
+     - minor
+     - The specification takes *w* from run cts-4 and the failed schemes from
+       runs final-1 and cts-4, and says that the routed figures are in the run
+       records, but the runs hold no record of cts-4 and no run with the
+       inverted clock yet. Run final-2 measured a latest change of 0.99 ns at
+       the fast corner on routed wires (same edge, before the launch flops
+       moved), against 0.83 ns in the table.
+     - Record run cts-4, or cite the run that gives *w*, and bring the table
+       to routed figures.
+     - Run records
+     - Open
+   * - O7
+     - minor
+     - ``ob_clk`` now idles high while ``ob_clk_src`` is held low, before the
+       board source starts or with ``clk_core`` stopped in test mode, where it
+       idled low before. The interface does not say so. Its Output port reset
+       section says that ``ob_valid`` falls at the next rising edge of
+       ``ob_clk``, although it now changes between rising edges and is sampled
+       low at the next one.
+     - State both in the interface.
+     - Interface
+     - Open
+   * - O8
+     - none
+     - OpenSTA accepts ``-invert`` on a path that does not invert, and the
+       converse, without a warning, and times the relation from the constraint
+       alone. In the case, the same-edge netlist with ``-invert`` was timed
+       against a rise at 5 ns and ``check_setup`` stayed silent.
+     - No change. The clock tree script fails unless an ``sg13g2_inv_*``
+       drives ``ob_clk``, and the testbench fails unless ``ob_clk`` is the
+       inverse of ``ob_clk_src`` 0.2 ns after each of its edges, on RTL and on
+       the netlists. Both must stay.
+     - Testbench runs on RTL and netlists
+     - Not run in this reading
+
+The table gives the least margin of the four bounds with the table's *w* and
+*δ* = 0.2 ns, for the edge rate of ``ob_clk_src`` at the pin.
+
+.. list-table:: Least margin of the output bus window (ns, estimate)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Edge of ``ob_clk_src``
+     - Three delay cells
+     - Four delay cells
+   * - 0.2 ns
+     - −0.35 (slow setup)
+     - 0.02 (fast setup)
+   * - 0.5 ns
+     - −0.19 (slow setup)
+     - 0.11 (slow hold)
+   * - 1.0 ns
+     - 0.15 (slow setup)
+     - −0.26 (slow hold)
+   * - 1.5 ns
+     - −0.04 (slow hold)
+     - −0.62 (slow hold)
+   * - 2.0 ns
+     - −0.40 (slow hold)
+     - −0.99 (slow hold)
+
+The testbench change is right. In zero-delay simulation ``ob_clk`` rises 5 ns
+after each launch, so sampling on its rising edge takes each beat without a
+race, and the check of the inversion catches a lost inverter. It does not check
+``ob_clk`` in test mode, and it runs ``ob_clk_src`` at exactly 50%. That is
+enough, because duty cycle and edge rate are matters for timing and not for
+function.
+
+No new hazard was found in the clock itself. The inverter follows the clock mux,
+so it adds no glitch, and ``ob_clk`` runs through every reset as the interface
+says. In the case, the slews inside the chain are 0.02 to 0.06 ns, those at the
+output of ``sg13g2_buf_4`` are 0.04 to 0.09 ns and the pad's own at 10 pF are
+1.7 ns (fast) and 3.7 ns (slow), as on the data pads. The pad's rise and fall
+difference leaves ``ob_clk`` high for about 3.8 to 4.2 ns of each period, which
+is the mirror of the same-edge scheme. The sign-off check that holds registers
+on port paths within 300 ps of their clock's mean arrival is not touched,
+because the inverter and chain hold no register and the launch flops keep their
+own branch.
+
+Several things were not checked. No flow run or sign-off was made, so the
+scheme was not timed on a placed or routed database, where the wires, the real
+tree and the spread of the 18 bits set *w*. The testbench was read but not run.
+The hang of the output bus branch at the domain's mean arrival was read in its
+script only. OpenSTA's reconvergence credit here comes from the rising edge at
+the shared pins while the capture takes the falling one (0.04 ns fast and
+0.09 ns slow in the case), and it was not compared with a stricter reading.
