@@ -297,3 +297,90 @@ layout-picture: gds
 	@$(STAGE) $(STAMPS)/layout_picture $(BUILD_DIR)/final.png $(LOGS)/layout_picture.log \
 	  "$(STAMPS)/gds scripts/layout_picture.py" klayout -b -r scripts/layout_picture.py \
 	    -rd gds=$(BUILD_DIR)/final.gds -rd output=$(BUILD_DIR)/final.png
+
+# Hand-off views, pad list, scan order and timing reports
+# Every view is written from the final database, or copied from the final and
+# GDS stages, into build/rotator/views. Each timing model and each timing
+# report takes an openroad session of its own with one corner loaded, three
+# sessions at a time on four threads each.
+HANDOFF_THREADS = 4
+HANDOFF_SESSIONS = 3
+OPENROAD_HANDOFF = openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
+VIEWS = $(BUILD_DIR)/views
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func bist shift
+.PHONY: views pad-list pad-list-fails scan-order scan-order-fails timing-reports
+
+# Run one script in many sessions, three at a time
+SESSIONS = HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_SESSIONS=$(HANDOFF_SESSIONS) scripts/run_sessions
+
+views: gds
+	@mkdir -p $(VIEWS) $(LOGS)
+	@echo "views: copying the GDS and the SPEF of sign-off's corners"
+	@cp $(BUILD_DIR)/final.gds $(VIEWS)/rotator.gds
+	@cp $(BUILD_DIR)/final_slow.spef $(VIEWS)/rotator_slow.spef
+	@cp $(BUILD_DIR)/final.spef $(VIEWS)/rotator_typ.spef
+	@cp $(BUILD_DIR)/final_fast.spef $(VIEWS)/rotator_fast.spef
+	@cmp $(BUILD_DIR)/final.gds $(VIEWS)/rotator.gds
+	@echo "views: abstract and netlists"
+	@$(OPENROAD_HANDOFF) scripts/view_layout.tcl > $(LOGS)/views_layout.log 2>&1 \
+	  || { tail -5 $(LOGS)/views_layout.log; exit 1; }
+	@grep -E "^(abstract|netlists):" $(LOGS)/views_layout.log
+	@echo "views: constraints of each mode"
+	@for mode in $(HANDOFF_MODES); do echo MODE=$$mode; done \
+	  | $(SESSIONS) scripts/view_constraints.tcl $(LOGS)/views_constraints "^constraints:"
+	@echo "views: timing models in the functional mode"
+	@for corner in $(HANDOFF_CORNERS); do echo CORNER=$$corner; done \
+	  | $(SESSIONS) scripts/view_timing_model.tcl $(LOGS)/views_model "^timing model:"
+	@echo "views: reading every view back"
+	@(printf "VIEW=%s\n" abstract netlist power; printf "VIEW=constraints MODE=%s\n" $(HANDOFF_MODES)) \
+	  | $(SESSIONS) scripts/read_views.tcl $(LOGS)/views_read "^read back"
+	@ls -l $(VIEWS)
+
+# Pad list and bond plan, checked against the specification's pad order
+PAD_LIST = $(OPENROAD_HANDOFF) scripts/pad_list.tcl
+pad-list: final
+	@PAD_LIST_DIR=$(VIEWS) $(PAD_LIST) 2>&1 | grep -v "^\[INFO ODB"
+	@cat $(VIEWS)/pad_list.txt
+
+pad-list-fails: final
+	@mkdir -p build/pad_list_broken
+	@if PAD_LIST_DIR=$(abspath build/pad_list_broken) PAD_LIST_CHANGES=$(CURDIR)/tests/cases/pad_list_swapped_south.tcl \
+	    $(PAD_LIST) 2>&1 | grep -v "^\[INFO ODB" | tee build/pad_list_broken/run.log; then \
+	  echo "pad-list-fails: the check passed a south row with two pads swapped"; exit 1; \
+	elif ! grep -q "^FAIL: south place 46 holds ob_eoc" build/pad_list_broken/run.log; then \
+	  echo "pad-list-fails: the check failed, but not on the swapped pads"; exit 1; \
+	else \
+	  echo "pad-list-fails: the check failed on the swapped pads as expected"; \
+	fi
+
+# Scan chain order for the tester, traced in the final database and checked
+# against the stitching stage's record
+SCAN_ORDER = SCAN_DATABASE=$(BUILD_DIR)/final.odb $(OPENROAD_HANDOFF) scripts/scan_order.tcl
+scan-order: final
+	@mkdir -p $(VIEWS)
+	@SCAN_ORDER_FILE=$(VIEWS)/rotator_scan_order.txt $(SCAN_ORDER) 2>&1 | grep -v "^\[INFO ODB"
+	@grep "^#" $(VIEWS)/rotator_scan_order.txt
+
+scan-order-fails: final
+	@mkdir -p build/scan_order_broken
+	@sed -f tests/cases/scan_ends_on_synchronizer.sed $(REPORTS)/scan_order.txt > build/scan_order_broken/scan_order.txt
+	@if SCAN_ORDER_RECORD=$(abspath build/scan_order_broken/scan_order.txt) \
+	    SCAN_ORDER_FILE=$(abspath build/scan_order_broken/rotator_scan_order.txt) \
+	    $(SCAN_ORDER) 2>&1 | grep -v "^\[INFO ODB" | tee build/scan_order_broken/run.log; then \
+	  echo "scan-order-fails: the check passed a record with a flop moved"; exit 1; \
+	elif ! grep -q "chain 7 differs in order" build/scan_order_broken/run.log; then \
+	  echo "scan-order-fails: the check failed, but not on chain 7's order"; exit 1; \
+	else \
+	  echo "scan-order-fails: the check failed on chain 7's order as expected"; \
+	fi
+
+# Setup and hold of every mode and corner on sign-off's parasitics
+timing-reports: final
+	@mkdir -p $(BUILD_DIR)/timing $(LOGS)
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  echo MODE=$$mode CORNER=$$corner; done; done \
+	  | $(SESSIONS) scripts/timing_report.tcl $(LOGS)/timing "^timing report:"
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  grep -E "^(Final|setup worst|hold  worst|output bus:)" $(BUILD_DIR)/timing/$${mode}_$$corner.rpt; \
+	done; done
