@@ -11,6 +11,7 @@ The pins' behaviour and timing are specified in the Band rotator interface, and
 the floorplan and pad ring geometry in the Band rotator specification.
 
 
+
 Pad ring
 ========
 
@@ -25,364 +26,98 @@ The order below is this design's own, chosen so that each bus keeps its pads
 together with its forwarded clock beside the middle supply pair of the bus. It
 must be checked against the board before the pad list is released.
 
-The tables give the pads of each edge in order, numbered from 1 in the direction
-that each table names.
+The table gives every pad of the final database with the centre of its bond
+pad, measured from the lower left corner of the die. The pads of each edge are
+numbered from 1, west to east on the south and north edges and south to north
+on the west and east edges. ``make pad-list`` writes the table with
+``scripts/pad_list.tcl`` from the final database (run final-3) and fails when
+an edge differs from the pad order of the Band rotator specification, section
+Pad ring. The table below is a copy of its output.
 
-.. list-table:: South edge, west to east
-   :header-rows: 1
-   :widths: 8 32 30 30
-
-   * - Place
-     - Instance
-     - Cell
-     - Port or net
-   * - 1
-     - ``u_pad_iovdd_south_0``
-     - ``sg13g2_IOPadIOVdd``
-     - ``IOVDD``, I/O supply
-   * - 2
-     - ``u_pad_iovss_south_0``
-     - ``sg13g2_IOPadIOVss``
-     - ``IOVSS``, I/O ground
-   * - 3
-     - ``u_pad_ib_credit``
-     - ``sg13g2_IOPadOut16mA``
-     - ``ib_credit``, output
-   * - 4
-     - ``u_pad_ib_eor``
-     - ``sg13g2_IOPadIn``
-     - ``ib_eor``, input
-   * - 5
-     - ``u_pad_ib_valid``
-     - ``sg13g2_IOPadIn``
-     - ``ib_valid``, input
-   * - 6
-     - ``g_ib_data[15].u_pad``
-     - ``sg13g2_IOPadIn``
-     - ``ib_data[15]``, input
-   * - 7
-     - ``g_ib_data[14].u_pad``
-     - ``sg13g2_IOPadIn``
-     - ``ib_data[14]``, input
-   * - 8
-     - ``g_ib_data[13].u_pad``
-     - ``sg13g2_IOPadIn``
-     - ``ib_data[13]``, input
-   * - 9
-     - ``g_ib_data[12].u_pad``
-     - ``sg13g2_IOPadIn``
-     - ``ib_data[12]``, input
-   * - 10
-     - ``g_ib_data[11].u_pad``
-     - ``sg13g2_IOPadIn``
-     - ``ib_data[11]``, input
-   * - 11
-     - ``g_ib_data[10].u_pad``
-     - ``sg13g2_IOPadIn``
-     - ``ib_data[10]``, input
-   * - 12
-     - ``u_pad_ib_clk``
-     - ``sg13g2_IOPadIn``
-     - ``ib_clk``, input
-   * - 13
-     - ``u_pad_iovdd_south_1``
-     - ``sg13g2_IOPadIOVdd``
-     - ``IOVDD``, I/O supply
-   * - 14
-     - ``u_pad_iovss_south_1``
-     - ``sg13g2_IOPadIOVss``
-     - ``IOVSS``, I/O ground
-   * - 15
-     - ``g_ib_data[9].u_pad``
-     - ``sg13g2_IOPadIn``
-     - ``ib_data[9]``, input
-   * - 16
-     - ``g_ib_data[8].u_pad``
-     - ``sg13g2_IOPadIn``
-     - ``ib_data[8]``, input
-   * - 17
-     - ``g_ib_data[7].u_pad``
-     - ``sg13g2_IOPadIn``
-     - ``ib_data[7]``, input
-   * - 18
-     - ``g_ib_data[6].u_pad``
-     - ``sg13g2_IOPadIn``
-     - ``ib_data[6]``, input
-   * - 19
-     - ``g_ib_data[5].u_pad``
-     - ``sg13g2_IOPadIn``
-     - ``ib_data[5]``, input
-   * - 20
-     - ``g_ib_data[4].u_pad``
-     - ``sg13g2_IOPadIn``
-     - ``ib_data[4]``, input
-   * - 21
-     - ``g_ib_data[3].u_pad``
-     - ``sg13g2_IOPadIn``
-     - ``ib_data[3]``, input
-   * - 22
-     - ``g_ib_data[2].u_pad``
-     - ``sg13g2_IOPadIn``
-     - ``ib_data[2]``, input
-   * - 23
-     - ``g_ib_data[1].u_pad``
-     - ``sg13g2_IOPadIn``
-     - ``ib_data[1]``, input
-   * - 24
-     - ``g_ib_data[0].u_pad``
-     - ``sg13g2_IOPadIn``
-     - ``ib_data[0]``, input
-   * - 25
-     - ``u_pad_iovdd_south_2``
-     - ``sg13g2_IOPadIOVdd``
-     - ``IOVDD``, I/O supply
-   * - 26
-     - ``u_pad_iovss_south_2``
-     - ``sg13g2_IOPadIOVss``
-     - ``IOVSS``, I/O ground
-   * - 27
-     - ``g_ob_data[0].u_pad``
-     - ``sg13g2_IOPadOut16mA``
-     - ``ob_data[0]``, output
-   * - 28
-     - ``g_ob_data[1].u_pad``
-     - ``sg13g2_IOPadOut16mA``
-     - ``ob_data[1]``, output
-   * - 29
-     - ``g_ob_data[2].u_pad``
-     - ``sg13g2_IOPadOut16mA``
-     - ``ob_data[2]``, output
-   * - 30
-     - ``g_ob_data[3].u_pad``
-     - ``sg13g2_IOPadOut16mA``
-     - ``ob_data[3]``, output
-   * - 31
-     - ``g_ob_data[4].u_pad``
-     - ``sg13g2_IOPadOut16mA``
-     - ``ob_data[4]``, output
-   * - 32
-     - ``g_ob_data[5].u_pad``
-     - ``sg13g2_IOPadOut16mA``
-     - ``ob_data[5]``, output
-   * - 33
-     - ``g_ob_data[6].u_pad``
-     - ``sg13g2_IOPadOut16mA``
-     - ``ob_data[6]``, output
-   * - 34
-     - ``g_ob_data[7].u_pad``
-     - ``sg13g2_IOPadOut16mA``
-     - ``ob_data[7]``, output
-   * - 35
-     - ``g_ob_data[8].u_pad``
-     - ``sg13g2_IOPadOut16mA``
-     - ``ob_data[8]``, output
-   * - 36
-     - ``g_ob_data[9].u_pad``
-     - ``sg13g2_IOPadOut16mA``
-     - ``ob_data[9]``, output
-   * - 37
-     - ``u_pad_iovdd_south_3``
-     - ``sg13g2_IOPadIOVdd``
-     - ``IOVDD``, I/O supply
-   * - 38
-     - ``u_pad_iovss_south_3``
-     - ``sg13g2_IOPadIOVss``
-     - ``IOVSS``, I/O ground
-   * - 39
-     - ``u_pad_ob_clk``
-     - ``sg13g2_IOPadOut16mA``
-     - ``ob_clk``, output
-   * - 40
-     - ``g_ob_data[10].u_pad``
-     - ``sg13g2_IOPadOut16mA``
-     - ``ob_data[10]``, output
-   * - 41
-     - ``g_ob_data[11].u_pad``
-     - ``sg13g2_IOPadOut16mA``
-     - ``ob_data[11]``, output
-   * - 42
-     - ``g_ob_data[12].u_pad``
-     - ``sg13g2_IOPadOut16mA``
-     - ``ob_data[12]``, output
-   * - 43
-     - ``g_ob_data[13].u_pad``
-     - ``sg13g2_IOPadOut16mA``
-     - ``ob_data[13]``, output
-   * - 44
-     - ``g_ob_data[14].u_pad``
-     - ``sg13g2_IOPadOut16mA``
-     - ``ob_data[14]``, output
-   * - 45
-     - ``g_ob_data[15].u_pad``
-     - ``sg13g2_IOPadOut16mA``
-     - ``ob_data[15]``, output
-   * - 46
-     - ``u_pad_ob_valid``
-     - ``sg13g2_IOPadOut16mA``
-     - ``ob_valid``, output
-   * - 47
-     - ``u_pad_ob_eoc``
-     - ``sg13g2_IOPadOut16mA``
-     - ``ob_eoc``, output
-   * - 48
-     - ``u_pad_ob_credit``
-     - ``sg13g2_IOPadIn``
-     - ``ob_credit``, input
-   * - 49
-     - ``u_pad_iovdd_south_4``
-     - ``sg13g2_IOPadIOVdd``
-     - ``IOVDD``, I/O supply
-   * - 50
-     - ``u_pad_iovss_south_4``
-     - ``sg13g2_IOPadIOVss``
-     - ``IOVSS``, I/O ground
-
-.. list-table:: West edge, south to north
-   :header-rows: 1
-   :widths: 8 32 30 30
-
-   * - Place
-     - Instance
-     - Cell
-     - Port or net
-   * - 1
-     - ``u_pad_spi_sclk``
-     - ``sg13g2_IOPadIn``
-     - ``spi_sclk``, input
-   * - 2
-     - ``u_pad_spi_cs_n``
-     - ``sg13g2_IOPadIn``
-     - ``spi_cs_n``, input
-   * - 3
-     - ``u_pad_spi_mosi``
-     - ``sg13g2_IOPadIn``
-     - ``spi_mosi``, input
-   * - 4
-     - ``u_pad_spi_miso``
-     - ``sg13g2_IOPadOut16mA``
-     - ``spi_miso``, output
-   * - 5
-     - ``u_pad_rst_n``
-     - ``sg13g2_IOPadIn``
-     - ``rst_n``, input
-   * - 6
-     - ``u_pad_test_mode``
-     - ``sg13g2_IOPadIn``
-     - ``test_mode``, input
-   * - 7
-     - ``u_pad_scan_en``
-     - ``sg13g2_IOPadIn``
-     - ``scan_en``, input
-   * - 8
-     - ``u_pad_vdd_west_0``
-     - ``sg13g2_IOPadVdd``
-     - ``VDD``, core supply
-   * - 9
-     - ``u_pad_vss_west_0``
-     - ``sg13g2_IOPadVss``
-     - ``VSS``, core ground
-   * - 10
-     - ``u_pad_vdd_west_1``
-     - ``sg13g2_IOPadVdd``
-     - ``VDD``, core supply
-   * - 11
-     - ``u_pad_vss_west_1``
-     - ``sg13g2_IOPadVss``
-     - ``VSS``, core ground
-   * - 12
-     - ``u_pad_iovdd_west``
-     - ``sg13g2_IOPadIOVdd``
-     - ``IOVDD``, I/O supply
-   * - 13
-     - ``u_pad_iovss_west``
-     - ``sg13g2_IOPadIOVss``
-     - ``IOVSS``, I/O ground
-
-.. list-table:: North edge, west to east
-   :header-rows: 1
-   :widths: 8 32 30 30
-
-   * - Place
-     - Instance
-     - Cell
-     - Port or net
-   * - 1
-     - ``u_pad_vdd_north_0``
-     - ``sg13g2_IOPadVdd``
-     - ``VDD``, core supply
-   * - 2
-     - ``u_pad_vss_north_0``
-     - ``sg13g2_IOPadVss``
-     - ``VSS``, core ground
-   * - 3
-     - ``u_pad_vdd_north_1``
-     - ``sg13g2_IOPadVdd``
-     - ``VDD``, core supply
-   * - 4
-     - ``u_pad_vss_north_1``
-     - ``sg13g2_IOPadVss``
-     - ``VSS``, core ground
-   * - 5
-     - ``u_pad_clk_core``
-     - ``sg13g2_IOPadIn``
-     - ``clk_core``, input
-   * - 6
-     - ``u_pad_vdd_north_2``
-     - ``sg13g2_IOPadVdd``
-     - ``VDD``, core supply
-   * - 7
-     - ``u_pad_vss_north_2``
-     - ``sg13g2_IOPadVss``
-     - ``VSS``, core ground
-   * - 8
-     - ``u_pad_vdd_north_3``
-     - ``sg13g2_IOPadVdd``
-     - ``VDD``, core supply
-   * - 9
-     - ``u_pad_vss_north_3``
-     - ``sg13g2_IOPadVss``
-     - ``VSS``, core ground
-
-.. list-table:: East edge, south to north
-   :header-rows: 1
-   :widths: 8 32 30 30
-
-   * - Place
-     - Instance
-     - Cell
-     - Port or net
-   * - 1
-     - ``u_pad_ob_clk_src``
-     - ``sg13g2_IOPadIn``
-     - ``ob_clk_src``, input
-   * - 2
-     - ``u_pad_irq``
-     - ``sg13g2_IOPadOut16mA``
-     - ``irq``, output
-   * - 3
-     - ``u_pad_vdd_east_0``
-     - ``sg13g2_IOPadVdd``
-     - ``VDD``, core supply
-   * - 4
-     - ``u_pad_vss_east_0``
-     - ``sg13g2_IOPadVss``
-     - ``VSS``, core ground
-   * - 5
-     - ``u_pad_vdd_east_1``
-     - ``sg13g2_IOPadVdd``
-     - ``VDD``, core supply
-   * - 6
-     - ``u_pad_vss_east_1``
-     - ``sg13g2_IOPadVss``
-     - ``VSS``, core ground
-   * - 7
-     - ``u_pad_iovdd_east``
-     - ``sg13g2_IOPadIOVdd``
-     - ``IOVDD``, I/O supply
-   * - 8
-     - ``u_pad_iovss_east``
-     - ``sg13g2_IOPadIOVss``
-     - ``IOVSS``, I/O ground
+=====  =====  =======================  =======================  ===================  =======  =======
+Side   Order  Instance                 Cell                     Signal or supply     x (µm)   y (µm)
+=====  =====  =======================  =======================  ===================  =======  =======
+South  1      ``u_pad_iovdd_south_0``  ``sg13g2_IOPadIOVdd``    IOVDD, I/O supply    370.00   105.00
+South  2      ``u_pad_iovss_south_0``  ``sg13g2_IOPadIOVss``    IOVSS, I/O ground    460.00   105.00
+South  3      ``u_pad_ib_credit``      ``sg13g2_IOPadOut16mA``  ib_credit, output    550.00   105.00
+South  4      ``u_pad_ib_eor``         ``sg13g2_IOPadIn``       ib_eor, input        630.00   105.00
+South  5      ``u_pad_ib_valid``       ``sg13g2_IOPadIn``       ib_valid, input      710.00   105.00
+South  6      ``g_ib_data[15].u_pad``  ``sg13g2_IOPadIn``       ib_data[15], input   790.00   105.00
+South  7      ``g_ib_data[14].u_pad``  ``sg13g2_IOPadIn``       ib_data[14], input   870.00   105.00
+South  8      ``g_ib_data[13].u_pad``  ``sg13g2_IOPadIn``       ib_data[13], input   950.00   105.00
+South  9      ``g_ib_data[12].u_pad``  ``sg13g2_IOPadIn``       ib_data[12], input   1030.00  105.00
+South  10     ``g_ib_data[11].u_pad``  ``sg13g2_IOPadIn``       ib_data[11], input   1110.00  105.00
+South  11     ``g_ib_data[10].u_pad``  ``sg13g2_IOPadIn``       ib_data[10], input   1190.00  105.00
+South  12     ``u_pad_ib_clk``         ``sg13g2_IOPadIn``       ib_clk, input        1270.00  105.00
+South  13     ``u_pad_iovdd_south_1``  ``sg13g2_IOPadIOVdd``    IOVDD, I/O supply    1360.00  105.00
+South  14     ``u_pad_iovss_south_1``  ``sg13g2_IOPadIOVss``    IOVSS, I/O ground    1450.00  105.00
+South  15     ``g_ib_data[9].u_pad``   ``sg13g2_IOPadIn``       ib_data[9], input    1540.00  105.00
+South  16     ``g_ib_data[8].u_pad``   ``sg13g2_IOPadIn``       ib_data[8], input    1620.00  105.00
+South  17     ``g_ib_data[7].u_pad``   ``sg13g2_IOPadIn``       ib_data[7], input    1700.00  105.00
+South  18     ``g_ib_data[6].u_pad``   ``sg13g2_IOPadIn``       ib_data[6], input    1780.00  105.00
+South  19     ``g_ib_data[5].u_pad``   ``sg13g2_IOPadIn``       ib_data[5], input    1860.00  105.00
+South  20     ``g_ib_data[4].u_pad``   ``sg13g2_IOPadIn``       ib_data[4], input    1940.00  105.00
+South  21     ``g_ib_data[3].u_pad``   ``sg13g2_IOPadIn``       ib_data[3], input    2020.00  105.00
+South  22     ``g_ib_data[2].u_pad``   ``sg13g2_IOPadIn``       ib_data[2], input    2100.00  105.00
+South  23     ``g_ib_data[1].u_pad``   ``sg13g2_IOPadIn``       ib_data[1], input    2180.00  105.00
+South  24     ``g_ib_data[0].u_pad``   ``sg13g2_IOPadIn``       ib_data[0], input    2260.00  105.00
+South  25     ``u_pad_iovdd_south_2``  ``sg13g2_IOPadIOVdd``    IOVDD, I/O supply    2350.00  105.00
+South  26     ``u_pad_iovss_south_2``  ``sg13g2_IOPadIOVss``    IOVSS, I/O ground    2440.00  105.00
+South  27     ``g_ob_data[0].u_pad``   ``sg13g2_IOPadOut16mA``  ob_data[0], output   2530.00  105.00
+South  28     ``g_ob_data[1].u_pad``   ``sg13g2_IOPadOut16mA``  ob_data[1], output   2610.00  105.00
+South  29     ``g_ob_data[2].u_pad``   ``sg13g2_IOPadOut16mA``  ob_data[2], output   2690.00  105.00
+South  30     ``g_ob_data[3].u_pad``   ``sg13g2_IOPadOut16mA``  ob_data[3], output   2770.00  105.00
+South  31     ``g_ob_data[4].u_pad``   ``sg13g2_IOPadOut16mA``  ob_data[4], output   2850.00  105.00
+South  32     ``g_ob_data[5].u_pad``   ``sg13g2_IOPadOut16mA``  ob_data[5], output   2930.00  105.00
+South  33     ``g_ob_data[6].u_pad``   ``sg13g2_IOPadOut16mA``  ob_data[6], output   3010.00  105.00
+South  34     ``g_ob_data[7].u_pad``   ``sg13g2_IOPadOut16mA``  ob_data[7], output   3090.00  105.00
+South  35     ``g_ob_data[8].u_pad``   ``sg13g2_IOPadOut16mA``  ob_data[8], output   3170.00  105.00
+South  36     ``g_ob_data[9].u_pad``   ``sg13g2_IOPadOut16mA``  ob_data[9], output   3250.00  105.00
+South  37     ``u_pad_iovdd_south_3``  ``sg13g2_IOPadIOVdd``    IOVDD, I/O supply    3340.00  105.00
+South  38     ``u_pad_iovss_south_3``  ``sg13g2_IOPadIOVss``    IOVSS, I/O ground    3430.00  105.00
+South  39     ``u_pad_ob_clk``         ``sg13g2_IOPadOut16mA``  ob_clk, output       3520.00  105.00
+South  40     ``g_ob_data[10].u_pad``  ``sg13g2_IOPadOut16mA``  ob_data[10], output  3600.00  105.00
+South  41     ``g_ob_data[11].u_pad``  ``sg13g2_IOPadOut16mA``  ob_data[11], output  3680.00  105.00
+South  42     ``g_ob_data[12].u_pad``  ``sg13g2_IOPadOut16mA``  ob_data[12], output  3760.00  105.00
+South  43     ``g_ob_data[13].u_pad``  ``sg13g2_IOPadOut16mA``  ob_data[13], output  3840.00  105.00
+South  44     ``g_ob_data[14].u_pad``  ``sg13g2_IOPadOut16mA``  ob_data[14], output  3920.00  105.00
+South  45     ``g_ob_data[15].u_pad``  ``sg13g2_IOPadOut16mA``  ob_data[15], output  4000.00  105.00
+South  46     ``u_pad_ob_valid``       ``sg13g2_IOPadOut16mA``  ob_valid, output     4080.00  105.00
+South  47     ``u_pad_ob_eoc``         ``sg13g2_IOPadOut16mA``  ob_eoc, output       4160.00  105.00
+South  48     ``u_pad_ob_credit``      ``sg13g2_IOPadIn``       ob_credit, input     4240.00  105.00
+South  49     ``u_pad_iovdd_south_4``  ``sg13g2_IOPadIOVdd``    IOVDD, I/O supply    4330.00  105.00
+South  50     ``u_pad_iovss_south_4``  ``sg13g2_IOPadIOVss``    IOVSS, I/O ground    4420.00  105.00
+West   1      ``u_pad_spi_sclk``       ``sg13g2_IOPadIn``       spi_sclk, input      105.00   413.00
+West   2      ``u_pad_spi_cs_n``       ``sg13g2_IOPadIn``       spi_cs_n, input      105.00   599.00
+West   3      ``u_pad_spi_mosi``       ``sg13g2_IOPadIn``       spi_mosi, input      105.00   784.00
+West   4      ``u_pad_spi_miso``       ``sg13g2_IOPadOut16mA``  spi_miso, output     105.00   970.00
+West   5      ``u_pad_rst_n``          ``sg13g2_IOPadIn``       rst_n, input         105.00   1156.00
+West   6      ``u_pad_test_mode``      ``sg13g2_IOPadIn``       test_mode, input     105.00   1341.00
+West   7      ``u_pad_scan_en``        ``sg13g2_IOPadIn``       scan_en, input       105.00   1527.00
+West   8      ``u_pad_vdd_west_0``     ``sg13g2_IOPadVdd``      VDD, core supply     105.00   1713.00
+West   9      ``u_pad_vss_west_0``     ``sg13g2_IOPadVss``      VSS, core ground     105.00   1899.00
+West   10     ``u_pad_vdd_west_1``     ``sg13g2_IOPadVdd``      VDD, core supply     105.00   2084.00
+West   11     ``u_pad_vss_west_1``     ``sg13g2_IOPadVss``      VSS, core ground     105.00   2270.00
+West   12     ``u_pad_iovdd_west``     ``sg13g2_IOPadIOVdd``    IOVDD, I/O supply    105.00   2456.00
+West   13     ``u_pad_iovss_west``     ``sg13g2_IOPadIOVss``    IOVSS, I/O ground    105.00   2641.00
+North  1      ``u_pad_vdd_north_0``    ``sg13g2_IOPadVdd``      VDD, core supply     551.00   2949.00
+North  2      ``u_pad_vss_north_0``    ``sg13g2_IOPadVss``      VSS, core ground     1012.00  2949.00
+North  3      ``u_pad_vdd_north_1``    ``sg13g2_IOPadVdd``      VDD, core supply     1473.00  2949.00
+North  4      ``u_pad_vss_north_1``    ``sg13g2_IOPadVss``      VSS, core ground     1934.00  2949.00
+North  5      ``u_pad_clk_core``       ``sg13g2_IOPadIn``       clk_core, input      2395.00  2949.00
+North  6      ``u_pad_vdd_north_2``    ``sg13g2_IOPadVdd``      VDD, core supply     2856.00  2949.00
+North  7      ``u_pad_vss_north_2``    ``sg13g2_IOPadVss``      VSS, core ground     3318.00  2949.00
+North  8      ``u_pad_vdd_north_3``    ``sg13g2_IOPadVdd``      VDD, core supply     3779.00  2949.00
+North  9      ``u_pad_vss_north_3``    ``sg13g2_IOPadVss``      VSS, core ground     4240.00  2949.00
+East   1      ``u_pad_ob_clk_src``     ``sg13g2_IOPadIn``       ob_clk_src, input    4685.00  471.00
+East   2      ``u_pad_irq``            ``sg13g2_IOPadOut16mA``  irq, output          4685.00  773.00
+East   3      ``u_pad_vdd_east_0``     ``sg13g2_IOPadVdd``      VDD, core supply     4685.00  1074.00
+East   4      ``u_pad_vss_east_0``     ``sg13g2_IOPadVss``      VSS, core ground     4685.00  1376.00
+East   5      ``u_pad_vdd_east_1``     ``sg13g2_IOPadVdd``      VDD, core supply     4685.00  1678.00
+East   6      ``u_pad_vss_east_1``     ``sg13g2_IOPadVss``      VSS, core ground     4685.00  1980.00
+East   7      ``u_pad_iovdd_east``     ``sg13g2_IOPadIOVdd``    IOVDD, I/O supply    4685.00  2282.00
+East   8      ``u_pad_iovss_east``     ``sg13g2_IOPadIOVss``    IOVSS, I/O ground    4685.00  2583.00
+=====  =====  =======================  =======================  ===================  =======  =======
 
 The chip has 50 signal pads, eight core supply pairs and seven I/O supply pairs.
 ``ib_data[7:0]`` are also the scan inputs and ``ob_data[7:0]`` the scan outputs.
@@ -391,15 +126,33 @@ The chip has 50 signal pads, eight core supply pairs and seven I/O supply pairs.
 Bond plan
 =========
 
-Each of the 80 I/O cells carries one bond pad of 70 by 70 µm, placed outside the
-cell towards the die edge. The pad ring sits 140 µm inside the die edge, which
-leaves 70 µm for the bond pad and 70 µm for the seal ring offset. Corner cells
-and fillers have no bond pad.
+Each of the 80 I/O cells carries one bond pad of 70 by 70 µm on TopMetal2,
+placed outside the cell towards the die edge. The pad ring sits 140 µm inside
+the die edge, so the bond pad centres lie 105 µm from it, and 70 µm are left
+for the seal ring offset. Corner cells and fillers have no bond pad. The die is
+4,790.40 by 3,054.24 µm.
+
+.. table:: Bond pads of each edge, from the pad list
+
+   =====  =========  =================  ================  ================
+   Edge   Bond pads  First centre (µm)  Last centre (µm)  Least pitch (µm)
+   =====  =========  =================  ================  ================
+   South  50         370.00             4420.00           80.00
+   West   13         413.00             2641.00           185.00
+   North  9          551.00             4240.00           461.00
+   East   8          471.00             2583.00           301.00
+   =====  =========  =================  ================  ================
+
+The centres run along x on the south and north edges and along y on the west
+and east edges. On the south edge the bond pads of neighbouring signal pads are
+80 µm apart, and a supply pad has an I/O filler on both sides, which widens its
+gaps.
 
 The chip goes into the previous part's 80-ball wire-bond BGA, so there is one
-ball for each bond pad. Which pad is bonded to which ball is not assigned yet.
-The assignment must follow the pad order above once that order has been checked
-against the board.
+ball for each bond pad. The package drawing with its ball and bond finger names
+was not given to this design, so these notes name no ball and no finger, and
+the pad-to-ball assignment is not made. It must follow the pad list once the
+south order has been checked against the board.
 
 
 Supplies
@@ -481,40 +234,181 @@ rotator interface, section Resets.
 Hand-off views
 ==============
 
+Every view is written into ``build/rotator/views/`` from the final database of
+the flow, or copied from the final and GDS stages. The generated views are not
+kept in the repository. ``make views`` writes them and then reads each one back
+in a fresh OpenROAD session: the abstract and the three timing models, the
+netlist against both SPEF files, the netlist with supply pins, and each mode's
+constraints against the netlist. It fails when a read fails or warns. The
+netlist with supply pins is read against the LEF views alone, without Liberty.
+
 .. list-table:: Views for chip integration
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 14 26 42 10 8
 
    * - View
+     - File in ``build/rotator/views``
      - Content
-     - State
+     - Target
+     - Run
    * - GDS
-     - Layout of the whole chip with the pad ring, bond pads, seal ring and fill
-     - ``build/rotator/final.gds`` from ``make gds`` (run final-3); DRC clean
-       with the main and density rules and LVS clean (run signoff-4)
+     - ``rotator.gds``
+     - Layout of the whole chip with pad ring, bond pads, seal ring and fill,
+       a copy of the GDS that sign-off judges
+     - ``make views``
+     - final-3
    * - LEF
-     - Abstract of the chip with its bond pads
-     - Not made yet
+     - ``rotator.lef``
+     - Abstract of the die (macro ``rotator``, 4,790.40 by 3,054.24 µm) with
+       the 80 bond pads on TopMetal2 as the pins of its 54 ports, and every
+       other shape on Metal1 to TopMetal2 as an obstruction
+     - ``make views``
+     - final-3
    * - Liberty
-     - Timing model of the chip at its ports, at each corner
-     - Not made yet
+     - ``rotator_slow.lib``, ``rotator_typ.lib``, ``rotator_fast.lib``
+     - Timing model of the chip at its ports, pads inside, in the ``func``
+       mode at the corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C``
+     - ``make views``
+     - final-3
    * - Netlist
-     - Verilog netlist of the routed design, with the scan chains and the pads
-     - ``build/rotator/final.v``, and ``final_power.v`` with supply pins, from
-       ``make final``
+     - ``rotator.v``, ``rotator_power.v``
+     - Verilog netlist of the routed chip with the scan chains and the pads,
+       without and with supply pins
+     - ``make views``
+     - final-3
    * - SPEF
-     - Parasitics extracted from the routed design, at each corner
-     - ``build/rotator/final_slow.spef`` and ``final_fast.spef`` from ``make
-       final``, the kit's nominal extraction with its capacitance scaled by
-       1.12 and 0.88, as sign-off scales it
+     - ``rotator_slow.spef``, ``rotator_typ.spef``, ``rotator_fast.spef``
+     - Parasitics of the routed wires at sign-off's corners
+     - ``make views``
+     - final-3
    * - SDC
-     - Constraints of each mode, ``func``, ``bist`` and ``shift``
-     - ``constraints/func.sdc``, ``bist.sdc`` and ``shift.sdc``, as sign-off
-       reads them
+     - ``rotator_func.sdc``, ``rotator_bist.sdc``, ``rotator_shift.sdc``
+     - Constraints of each mode, flattened from the files in ``constraints/``
+     - ``make views``
+     - final-3
+   * - Pad list
+     - ``pad_list.txt``
+     - Every pad with its side, order, cell, signal or supply and bond pad
+       centre, as in section Pad ring
+     - ``make pad-list``
+     - final-3
+   * - Scan order
+     - ``rotator_scan_order.txt``
+     - Order of every chain, one flop a line, as in section Scan
+     - ``make scan-order``
+     - final-3
+   * - Timing
+     - ``build/rotator/timing/MODE_CORNER.rpt``
+     - Setup and hold summary and worst paths of each mode and corner, as in
+       section Timing
+     - ``make timing-reports``
+     - final-3
 
-The GDS, netlist and SPEF are written from the routed design, which is not yet
-signed off: the open items are listed in ``signoff/pending``. The LEF and
-Liberty views of the chip are not written by the flow.
+The design is not signed off. The open items are listed in ``signoff/pending``
+and in the README.
+
+The netlist without supply pins leaves out the corner cells, I/O fillers, bond
+pads and fill cells, which have no logic, and keeps the antenna diodes, which
+the SPEF names. The SPEF files come from one extraction of the routed wires
+with the kit's nominal rules. As sign-off does, the slow file scales every
+capacitance by 1.12 and the fast file by 0.88, and the typical file is the
+nominal extraction unscaled. The sign-off configuration sets no factors of its
+own, so these are the command's own.
+
+Each timing model is written in an OpenROAD session with only its corner
+loaded, because with several corners loaded the fast model takes the slow
+delays. The models carry the pads, so their arcs run from bond pad to bond pad.
+The inputs are characterized with the 1.0 ns transition of the constraints and
+no driving cell, so no board driver is counted into the arcs. The output arcs
+are tables over loads of 1 to 15 pF around the board's 10 pF. The forwarded
+clock ``ob_clk`` is taken as a plain output when the model is written, so its
+arcs and those of the output bus are related to ``ob_clk_src``. The supply
+ports appear as plain input pins. The scan input pins ``ib_data[7:0]`` also
+carry setup and hold checks against ``clk_core`` or ``spi_sclk``, which are the
+scan inputs of the first flops of the chains.
+
+The SDC files are written by OpenSTA's ``write_sdc`` after reading each mode's
+file in ``constraints/``, so they hold no Tcl of the project's own and no
+comments. The reasons for every exception are in the files in
+``constraints/``. Clocks are ideal in the SDC files, and every timing figure
+of these notes propagates them through the routed clock trees.
+
+
+Timing
+======
+
+``make timing-reports`` times the final database in every mode at every
+corner, one OpenROAD session for each, on the SPEF files above, with clocks
+propagated, 5% OCV and the specification's uncertainty. The figures below are
+from run final-3. Slacks are in ns.
+
+.. list-table:: Worst slacks of run final-3
+   :header-rows: 1
+   :widths: 10 10 16 16 16 16 16
+
+   * - Mode
+     - Corner
+     - Setup, register and macro inputs
+     - Hold, register and macro inputs
+     - Setup, output bus
+     - Hold, output bus
+     - Hold, input bus
+   * - ``func``
+     - slow
+     - −0.054 (3 endpoints)
+     - 0.100
+     - 2.402
+     - −0.695 (18 endpoints)
+     - 0.100
+   * - ``func``
+     - typical
+     - 3.716
+     - 0.054
+     - 3.283
+     - −1.004 (18 endpoints)
+     - 0.387
+   * - ``func``
+     - fast
+     - 4.044
+     - −0.009 (2 endpoints)
+     - 3.759
+     - −1.134 (18 endpoints)
+     - 0.561
+   * - ``shift``
+     - slow
+     - 15.903
+     - 0.201
+     - 8.508
+     - 7.844
+     - 6.858
+   * - ``shift``
+     - typical
+     - 16.712
+     - 0.054
+     - 12.373
+     - 4.661
+     - 7.930
+   * - ``shift``
+     - fast
+     - 17.263
+     - −0.009 (2 endpoints)
+     - 14.365
+     - 3.092
+     - 8.526
+
+The ``bist`` mode gives the same figures as ``func`` at every corner. The setup
+miss at the slow corner is the read path of ``u_edge_h0_m0`` into its capture
+register, and the hold misses at the fast corner are two address pins of
+``u_edge_h0_m3``, in both the ``func`` and ``shift`` modes.
+
+The output bus is timed against the forwarded ``ob_clk`` at the pins. The
+receiver needs each change of the data between 1.0 and 5.0 ns after the
+``ob_clk`` edge. The data change from 0.234 to 2.418 ns after the edge at the
+slow corner, from −0.028 to 1.490 ns at the typical corner and from −0.129 to
+0.987 ns at the fast corner, so the window meets setup at every corner and
+misses hold at every corner. The input bus meets setup and hold at every
+corner within its window of 1.0 to 4.5 ns after ``ib_clk``.
 
 
 Memory BIST
@@ -551,12 +445,12 @@ first.
    * - 4
      - Write 0x0002 to ``COMMAND`` (0x04)
      - 04 00 02
-     - ``BIST_START``
+     - ``BIST_START``. It clears ``BIST_PASS`` and ``BIST_FAIL`` when it is
+       accepted.
    * - 5
      - Wait for ``irq``
      -
-     - The BIST ends within the time given in the Band rotator interface,
-       section Interrupt and status, about 353 µs at 85 MHz
+     - The run takes 20,495 core cycles (241 µs at 85 MHz)
    * - 6
      - Read ``FLAGS`` (0x06)
      - 86
@@ -571,7 +465,16 @@ first.
      - 06 00 18, then 07 00 03
      - Clears the flags and restores the reset value of ``IRQ_ENABLE``
 
-Bit *i* of ``BIST_PASS`` and ``BIST_FAIL`` belongs to macro *i*.
+The run length is the testbench's figure ``bist_cycles``, counted from the last
+``spi_sclk`` edge of the ``BIST_START`` frame to ``irq`` rising (``make
+bench``). The limit of the Band rotator interface, section Interrupt and
+status, is 30,000 core cycles.
+
+Bit *i* of ``BIST_PASS`` and ``BIST_FAIL`` belongs to macro *i*. A macro's fail
+bit is set at its first mismatch and stays set for the rest of the run. Its pass
+bit is set when its test ends without a mismatch. A bucket table's bits cover
+both of its ports, and its pass bit is set when the test of port B ends.
+During the run, a macro's bits read 0 until it fails or its test ends.
 
 .. list-table:: Macro numbering
    :header-rows: 1
@@ -582,19 +485,79 @@ Bit *i* of ``BIST_PASS`` and ``BIST_FAIL`` belongs to macro *i*.
      - Instance
    * - 0 to 3
      - Edge buffer macros 0 to 3 of half 0 (west)
-     - ``u_edge_h0_m0`` to ``u_edge_h0_m3``
+     - ``u_core/u_memory/u_edge_h0_m0`` to ``u_edge_h0_m3``
    * - 4 to 7
      - Edge buffer macros 0 to 3 of half 1 (east)
-     - ``u_edge_h1_m0`` to ``u_edge_h1_m3``
+     - ``u_core/u_memory/u_edge_h1_m0`` to ``u_edge_h1_m3``
    * - 8, 9
      - Bucket tables of half 0 and half 1
-     - ``u_bucket_table_h0``, ``u_bucket_table_h1``
+     - ``u_core/u_memory/u_bucket_table_h0``, ``u_bucket_table_h1``
    * - 10, 11
      - Block link RAMs of half 0 and half 1
-     - ``u_link_h0``, ``u_link_h1``
+     - ``u_core/u_memory/u_link_h0``, ``u_link_h1``
 
-How the pass and fail bits are set, and what a core reset during the run leaves
-in them, is given in the Band rotator interface, section Registers.
+What a core reset during the run leaves in the pass and fail bits is given in
+the Band rotator interface, section Registers.
+
+Test sequence
+-------------
+
+When ``BIST_START`` is accepted, the BIST engine raises the macros' BIST enable
+and waits at least two core cycles with no access, as the macro datasheet
+asks. It then
+runs March C− through the BIST port of every macro, one operation per core
+cycle, with one sequencer for the eight edge-buffer macros, one for the two link
+RAMs, and one for each port of the two bucket tables. Every macro of a kind
+takes the same address and data in the same cycle. Port A of both bucket tables
+is tested first and port B after it, while the edge-buffer macros are still
+being tested. When every test has ended, the engine drops the enable, waits two
+more cycles and sets ``BIST_DONE``.
+
+.. list-table:: March C− on each port
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Element
+     - Address order
+     - Operations at each address
+   * - 1
+     - ascending
+     - write 0
+   * - 2
+     - ascending
+     - read 0, write 1
+   * - 3
+     - ascending
+     - read 1, write 0
+   * - 4
+     - descending
+     - read 0, write 1
+   * - 5
+     - descending
+     - read 1, write 0
+   * - 6
+     - ascending
+     - read 0
+
+Ten operations per word take 20,480 cycles for the 2,048-word edge-buffer
+macros, 10,240 for the 1,024-word link RAMs and 2,560 for each port of the
+256-word bucket tables, so the edge-buffer macros set the run length. A write
+stores the same value in every bit of the word with every bit of the write mask
+set. A read compares every bit of the word, taken in the capture register at the
+macro's read-data pins, with the expected value two cycles after the read.
+
+What the BIST does not cover:
+
+- Only solid data backgrounds are used, every bit 0 or every bit 1. No pattern
+  with different values in neighbouring bits is written.
+- The write mask is always fully set, so the partial writes that the edge
+  buffer uses in operation are not tested.
+- Only the macros' BIST ports are driven. The functional address, data, mask
+  and enable pins and the paths to them are not exercised by the BIST.
+- There is no pause between the elements, so data retention is not tested.
+- The logic around the macros (the bank and half multiplexers, the bucket valid
+  flops and the BIST engine itself) is tested only by the scan chains.
+- The scan chains hold no macro, so the macros are tested only by the BIST.
 
 
 Scan
@@ -622,19 +585,39 @@ The flops of every clock domain form eight scan chains, which use these pads:
    * - ``ob_data[7:0]``
      - Scan outputs of the eight chains
 
-Set ``test_mode`` while ``rst_n`` is low, and release ``rst_n`` after
-``test_mode`` has settled. The shift constraints assume that the tester changes
-every input 10 to 20 ns after the rising edge of ``clk_core`` at the pins, and
-strobes every output 20 ns before the next rising edge.
+Run a scan test as follows:
+
+1. Hold ``rst_n`` low and set ``test_mode`` high. Release ``rst_n`` after
+   ``test_mode`` has settled, and keep it high for the rest of the test.
+2. Set ``scan_en`` high and clock ``clk_core`` at up to 25 MHz. Change every
+   input 10 to 20 ns after the rising edge of ``clk_core`` at the pins, and
+   strobe every output 20 ns before the next rising edge.
+3. Shift for 988 cycles to load every chain. Chain *i* takes its data on
+   ``ib_data[i]`` at each rising edge, and its last flop drives
+   ``ob_data[i]``. In the chains of 987 flops the first of the 988 bits
+   passes out again, so its value does not matter.
+4. Set ``scan_en`` low for the capture cycles, then high again to shift the
+   results out while the next pattern shifts in.
+
+The shift constraints of the ``shift`` mode assume these tester timings, with
+``scan_en`` and ``test_mode`` held high. No mode of the constraints times the
+capture cycles with ``scan_en`` low in test mode. ``make scan-sim`` shifts
+through every chain of the final netlist in a simulation at a 40 ns period.
 
 The flops are replaced by scan flops after the floorplan, and the chains are
-stitched after placement in the order of placement (run route-4). Chain *i*
-runs from ``ib_data[i]`` to ``ob_data[i]``. Chain 0 holds 988 flops and the
-others 987, so a full shift takes 988 cycles of ``clk_core``.
+stitched after placement in the order of placement. ``make scan-order`` traces
+every chain in the final database, from its scan input pad through each flop's
+scan input to the multiplexer at its scan output pad, and checks its ends,
+length, lockup latches and order against the stitching stage's record. It
+writes ``build/rotator/views/rotator_scan_order.txt`` with
+``scripts/scan_order.tcl``: a header line for each chain with its scan pads,
+length and lockup latches, and then one line per flop with its chain, its
+position and its instance name as in the netlist. Position 1 takes the scan
+input, and the last position drives the scan output.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains of run final-3
    :header-rows: 1
-   :widths: 12 20 20 12 36
+   :widths: 7 12 12 8 61
 
    * - Chain
      - Scan input
@@ -655,10 +638,44 @@ others 987, so a full shift takes 988 cycles of ``clk_core``.
      - ``ib_data[7]``
      - ``ob_data[7]``
      - 987
-     - ``spi_sclk``, ``clk_core``, ``ib_clk``, ``ob_clk_src``, with a lockup
-       latch at each of the three changes
+     - ``spi_sclk`` (positions 1 to 54), ``clk_core`` (55 to 330), ``ib_clk``
+       (331 to 928) and ``ob_clk_src`` (929 to 987), with the lockup latches
+       ``scan_lockup_7_0`` after position 54, ``scan_lockup_7_1`` after 330 and
+       ``scan_lockup_7_2`` after 928
 
-In test mode every domain runs on ``clk_core``, so the lockup latches only
-cover the skew between the domains' clock trees. No chain ends on the first
-stage of a synchronizer. The order of every chain is written by the stitching
-stage to ``build/rotator/reports/scan_order.txt``.
+Chains 0 to 6 have no lockup latch. Each lockup latch is an ``sg13g2_dllrq_1``
+that is open while the clock of the domain before it is low. In test mode every
+domain runs on ``clk_core``, so the latches only cover the skew between the
+domains' clock trees. No chain ends on the first stage of a synchronizer.
+
+.. list-table:: First and last flop of each chain
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Chain
+     - Position 1
+     - Last position
+   * - 0
+     - ``u_core/u_memory/u_edge_h0_m3/read_data[5]$_DFF_P_``
+     - ``u_core/u_memory/u_merge_pass/column_head[27][0]$_DFFE_PP_``
+   * - 1
+     - ``u_core/u_memory/u_edge_h0_m3/read_data[46]$_DFF_P_``
+     - ``u_core/u_memory/u_port_h0.edge_record[7]$_DFFE_PP_``
+   * - 2
+     - ``u_core/u_sweep/u_active_list/entry_row[258]$_DFFE_PP_``
+     - ``u_core/u_memory/u_link_h0/read_data[0]$_DFF_P_``
+   * - 3
+     - ``u_core/u_output_port.u_fifo/storage[4][16]$_DFFE_PP_``
+     - ``u_core/u_sweep/u_active_list/entry_row[74]$_DFFE_PP_``
+   * - 4
+     - ``u_core/u_output_port.u_fifo/storage[12][16]$_DFFE_PP_``
+     - ``u_core/u_memory/u_port_h1.link_write_data[6]$_DFFE_PP_``
+   * - 5
+     - ``u_core/u_output_port.u_fifo/storage[12][25]$_DFFE_PP_``
+     - ``u_core/u_output_port.u_fifo/storage[9][25]$_DFFE_PP_``
+   * - 6
+     - ``u_core/u_memory/u_edge_h1_m2/read_data[16]$_DFF_P_``
+     - ``u_core/u_memory/u_edge_h1_m1/read_data[63]$_DFF_P_``
+   * - 7
+     - ``u_core/u_spi_slave.miso$_DFF_PN0_``
+     - ``u_core/u_clock_reset.u_output_bus_reset.second_stage$_DFF_PN0_``

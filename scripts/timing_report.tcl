@@ -52,7 +52,7 @@ foreach delay {max min} {
     [expr {$delay eq "max" ? "setup" : "hold"}] [worst_slack -$delay] [total_negative_slack -$delay]]
   note_slack $delay "register and macro inputs" -to $internal_ends
   note_slack $delay "macro inputs" -to $macro_inputs
-  note_slack $delay "input bus to its registers" -from $input_bus
+  note_slack $delay "paths from the input bus" -from $input_bus
   note_slack $delay "output bus" -to $output_bus
 }
 

@@ -69,6 +69,10 @@ You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Y
 | `make final` | Writes the final database, netlist, DEF and SPEF, and times each mode and corner |
 | `make gds` | Streams the GDS and adds the seal ring, the kit's fill and the own Activ, GatPoly and metal fill |
 | `make layout-picture` | Draws the final GDS into `build/rotator/final.png` |
+| `make views` | Writes the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) into `build/rotator/views/` and reads each back |
+| `make pad-list` | Writes the pad list with bond pad centres and checks every edge against the specification's pad order |
+| `make scan-order` | Traces every scan chain in the final database and writes the chain order file for the tester |
+| `make timing-reports` | Times every mode at the slow, typical and fast corners on sign-off's parasitics, into `build/rotator/timing/` |
 | `make signoff-early` | Runs sign-off's early checks on the placed design |
 | `make ci` | What CI runs: the bench, mutants and coverage, placement and stitching, early sign-off, and the floorplan and scan checks with their failing cases |
 
@@ -92,6 +96,8 @@ from `tests/cases/`.
 | No control output unknown after reset, four-state Icarus simulation of the final netlist | `make four-state-sim` | `make four-state-sim-fails` (an undriven `ob_valid` flop) |
 | Signal wires on Metal1 to Metal5 only, and pins above Metal5 only on bond pads; stands in for sign-off's `routing:top_layer` item, which counts the bond-pad terminals as routing | `make check-routing-layers` | `make check-routing-layers-fails` (signal wires moved to TopMetal1) |
 | DC current density of the supply grid, vias, pins and pad feed points against the technology LEF, from the IR check's current files | `make check-current-density` | `make check-current-density-fails` (one Metal5 segment at 1 A) |
+| Pad ring order on every edge against the specification's pad order | `make pad-list` | `make pad-list-fails` (two south pads swapped) |
+| Scan chains traced in the final database against the stitching stage's record | `make scan-order` | `make scan-order-fails` (a flop of chain 7 moved in the record) |
 
 The README's test command is `make ci`.
 
@@ -112,6 +118,6 @@ The documents are in `doc/`, in reStructuredText:
 | Band rotator specification | The plan: data flow, memories, throughput, clocks, resets, test, floorplan, power grid and timing budgets |
 | Band rotator interface | Ports, band and line formats, credits, SPI frames, registers, overflow, resets and test mode, complete enough to verify from |
 | Band rotator design review | The faults found in the plan, their fixes, and the runs that cover them |
-| Band rotator integration notes | Pad list, bond plan, supplies, hand-off views, BIST procedure and scan |
+| Band rotator integration notes | Pad list, bond plan, supplies, hand-off views, timing of every mode and corner, BIST procedure and scan |
 
 The records of the flow runs are in `runs/`.
