@@ -1,5 +1,5 @@
 handoff-1: hand-off views, pad list, scan order and timing of run final-3
-========================================================================
+=========================================================================
 
 Run handoff-1 is ``make views pad-list pad-list-fails scan-order
 scan-order-fails timing-reports`` at commit 4afbd0d, on a copy of the build
