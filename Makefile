@@ -239,8 +239,10 @@ scan-sim: final
 # Timing repair on the routed database
 .PHONY: eco final gds
 eco: route
+	@$(STAGE) $(STAMPS)/extract $(BUILD_DIR)/8_route_slow.spef $(LOGS)/8_extract.log \
+	  "$(STAMPS)/route flow/extract.tcl scripts/scale_spef.py $(COMMON)" $(OPENROAD_ROUTE) flow/extract.tcl
 	@$(STAGE) $(STAMPS)/eco $(BUILD_DIR)/9_eco.odb $(LOGS)/9_eco.log \
-	  "$(STAMPS)/route flow/eco.tcl scripts/scale_spef.py $(COMMON)" $(OPENROAD_ROUTE) flow/eco.tcl
+	  "$(STAMPS)/extract flow/eco.tcl $(COMMON)" $(OPENROAD_ROUTE) flow/eco.tcl
 
 # Final database, netlist and extracted wires, and their timing
 final: eco

@@ -36,6 +36,10 @@ set_timing_derate -late -net_delay 1.05
 
 # Board drivers and loads
 set_input_transition 1.0 [all_inputs]
+# The forwarded ob_clk takes the falling edge of ob_clk_src, whose input pad
+# slows with the edge, so the bus is timed at both ends of its edge range.
+set_input_transition -min 0.9 [get_ports ob_clk_src]
+set_input_transition -max 1.1 [get_ports ob_clk_src]
 set_load 10.0 [all_outputs]
 
 # Input bus

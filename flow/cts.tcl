@@ -175,11 +175,11 @@ set sorted [lsort -command {apply {{a b} {
   expr {[lindex [$a getAvgXY] 1] < [lindex [$b getAvgXY] 1] ? -1 : 1}
 }}} $output_bus_sinks]
 set row_y [expr {[[$block getCoreArea] yMin] + 3780}]
-set driver [odb::dbInst_create $block $clock_buffer clkbuf_output_bus]
+set output_bus_driver [odb::dbInst_create $block $clock_buffer clkbuf_output_bus]
 set trunk [odb::dbNet_create $block clknet_output_bus]
 $trunk setSigType CLOCK
-[$driver findITerm A] connect $output_bus_root
-[$driver findITerm X] connect $trunk
+[$output_bus_driver findITerm A] connect $output_bus_root
+[$output_bus_driver findITerm X] connect $trunk
 set leaf_size [expr {int(ceil([llength $sorted] / 3.0))}]
 set centres {}
 for {set leaf 0} {$leaf < 3} {incr leaf} {
@@ -200,16 +200,19 @@ for {set leaf 0} {$leaf < 3} {incr leaf} {
   $buffer setPlacementStatus PLACED
   puts [format "  output bus leaf %d: %d sinks about x %.0f um" $leaf [llength $group] [expr {$x / double($dbu)}]]
 }
-$driver setLocation [lindex $centres 1] [expr {$row_y + 3780}]
-$driver setPlacementStatus PLACED
+$output_bus_driver setLocation [lindex $centres 1] [expr {$row_y + 3780}]
+$output_bus_driver setPlacementStatus PLACED
 
 # Delay the forwarded clock
 # The receiver captures half a period after the launch, which is more than the
-# bus needs, so ob_clk is delayed against the data by about 1.3 ns at the fast
-# corner and 3.2 ns at the slow one (Band rotator specification, section Output
-# bus window). The cells stand beside the pad, and repair leaves them alone.
-set forward_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
-  sg13g2_dlygate4sd3_1 sg13g2_buf_4}
+# bus needs, so ob_clk is delayed against the data (Band rotator specification,
+# section Output bus window). With the input pad's slower falling edge, three
+# delay cells and two buffers met the window at both corners after the tree
+# but for 0.08 ns of setup at the slow corner (run cts-5), which the small
+# buffer adds.
+# The cells stand beside the pad, and repair leaves them alone.
+set forward_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1
+  sg13g2_buf_4}
 lassign [$forward_pad getAvgXY] found pad_x pad_y
 $forward_pad disconnect
 set net $forward_net
@@ -223,19 +226,43 @@ foreach cell $forward_cells {
   $delay setLocation [expr {$pad_x + ($index - 2) * 6000}] [expr {$row_y + 3 * 3780}]
   $delay setPlacementStatus PLACED
   $delay setDoNotTouch 1
-  $next setDoNotTouch 1
   set net $next
   incr index
 }
 $forward_pad connect $net
-$forward_net setDoNotTouch 1
+foreach net [$block getNets] {
+  if {[string match clknet_output_bus_delay_* [$net getName]] || $net eq $forward_net} {
+    $net setDoNotTouch 1
+  }
+}
 puts "forwarded clock delayed by [llength $forward_cells] cells: $forward_cells"
 
 # Move registers off the trunk nets
-# A register on a net that also drives tree buffers is clocked a level early,
+# A register on an inner net of a tree is clocked a level early,
 # and its long trunk wire gave one clock pin 158 ps of slew at the typical
-# corner (run signoff-4). Each moves to the nearest leaf with room.
-set leaves {}
+# corner (run signoff-4). Each moves to the nearest leaf below its own trunk
+# net that has room, so that it keeps its clock.
+proc leaves_below {net depth} {
+  set leaves {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      incr buffers
+      set output [[$inst findITerm X] getNet]
+      if {$depth > 0 && $output ne "NULL"} {
+        lappend leaves {*}[leaves_below $output [expr {$depth - 1}]]
+      }
+    }
+  }
+  if {$buffers == 0 && ![regexp {^clknet_(output_bus|macro)} [$net getName]]} {
+    lappend leaves $net
+  }
+  return $leaves
+}
 set trunk_sinks {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
@@ -248,40 +275,42 @@ foreach net [$block getNets] {
       continue
     }
     set master [[$iterm getInst] getMaster]
-    if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
+    if {[string match sg13g2_buf_* [$master getName]]} {
       incr buffers
-    } elseif {[$master isSequential]} {
+    } elseif {[$master isSequential] && [$master getType] eq "CORE"} {
       lappend registers $iterm
     }
   }
-  if {[regexp {^clknet_(output_bus|macro)} [$net getName]]} {
+  # Leaf nets carry the tree builder's wire repeaters, which are no trunk.
+  if {$buffers == 0 || [string match *leaf* [$net getName]]} {
     continue
   }
-  if {$buffers == 0 && [llength $registers] > 0} {
-    lappend leaves $net
-  } elseif {$buffers > 0} {
-    lappend trunk_sinks {*}$registers
-  }
-}
-foreach iterm $trunk_sinks {
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance inf
-  foreach net $leaves {
-    if {[llength [$net getITerms]] >= 9} {
+  set leaves [leaves_below $net 2]
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance inf
+    foreach leaf $leaves {
+      if {[llength [$leaf getITerms]] >= 9} {
+        continue
+      }
+      lassign [[$leaf getFirstOutput] getAvgXY] found leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq "" || $best_distance > 100 * $dbu} {
+      puts "  [[$iterm getInst] getName] stays on trunk [$net getName]: no leaf within 100 um has room"
       continue
     }
-    lassign [[$net getFirstOutput] getAvgXY] found leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
+    $iterm disconnect
+    $iterm connect $best
+    lappend trunk_sinks $iterm
+    puts [format "  %-60s off trunk %s, on %s %.0f um away" [[$iterm getInst] getName] [$net getName] \
+      [$best getName] [expr {$best_distance / double($dbu)}]]
   }
-  $iterm disconnect
-  $iterm connect $best
-  puts [format "  %-60s off a trunk, on %s %.0f um away" [[$iterm getInst] getName] [$best getName] \
-    [expr {$best_distance / double($dbu)}]]
 }
 puts "registers moved off trunk nets: [llength $trunk_sinks]"
 
@@ -367,9 +396,9 @@ foreach iterm $bus_sinks {
   }
 }
 set domain_arrival [mean_arrival $domain_pins]
-set below [expr {[mean_arrival $branch_pins] - [get_property [pin_of [$driver findITerm A]] arrival_max_rise]}]
+set below [expr {[mean_arrival $branch_pins] - [get_property [pin_of [$output_bus_driver findITerm A]] arrival_max_rise]}]
 set target [expr {$domain_arrival - $below}]
-lassign [$driver getLocation] x y
+lassign [$output_bus_driver getLocation] x y
 set best ""
 set best_score inf
 foreach net $bus_nets {
@@ -388,8 +417,8 @@ foreach net $bus_nets {
     set best_distance $distance
   }
 }
-[$driver findITerm A] disconnect
-[$driver findITerm A] connect $best
+[$output_bus_driver findITerm A] disconnect
+[$output_bus_driver findITerm A] connect $best
 puts [format "output bus branch on %s: arrival %.3f ns for a target of %.3f (domain mean %.3f), %.0f um away" \
   [$best getName] $best_arrival $target $domain_arrival [expr {$best_distance / double($dbu)}]]
 

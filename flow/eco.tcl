@@ -10,22 +10,11 @@ set block [ord::get_db_block]
 
 remove_fillers
 
-# Extract the routed wires
-# The platform's rules are nominal. As at sign-off, the slow corner takes 1.12
-# times their capacitance and the fast corner 0.88 times.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/8_route.spef
-foreach {corner factor} {slow 1.12 fast 0.88} {
-  exec python3 $::env(PROJECT_ROOT)/scripts/scale_spef.py $build_dir/8_route.spef \
-    $build_dir/8_route_$corner.spef $factor
-}
-report_run_time "extraction" $start
-
 # Open the routes for change
 # The global router reads the stored wires and routes again only the nets that
-# the repair changes. It resets the timer's parasitics, so the extracted wires
-# are read after it, and changed nets fall back to placement estimates.
+# the repair changes. It resets the timer's parasitics, so the extracted wires,
+# scaled to sign-off's corners by the extraction stage, are read after it, and
+# changed nets fall back to placement estimates.
 global_route -start_incremental
 estimate_parasitics -placement
 foreach corner $corners {

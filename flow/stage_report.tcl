@@ -70,12 +70,16 @@ report_checks -path_delay min -to $output_bus -format full -digits 3
 set early_text [sta::redirect_string_end]
 proc clock_at_port {text} {
   set seen 0
+  set edge ""
   foreach line [split $text "\n"] {
     if {[string match "*data arrival time*" $line]} {
       set seen 1
     }
-    if {$seen && [regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+clock network delay \(propagated\)} $line -> value]} {
-      return $value
+    if {$seen && [regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+clock ob_clk \(rise edge\)} $line -> value]} {
+      set edge $value
+    }
+    if {$seen && $edge ne "" && [regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+clock network delay \(propagated\)} $line -> value]} {
+      return [list $edge $value]
     }
   }
   return ""
@@ -86,15 +90,23 @@ proc data_arrival {text} {
   }
   return ""
 }
+# Count each change from the ob_clk edge before it, at the pin. A setup check's
+# capture edge is the one after the change, a period later.
 set clock_late [clock_at_port $late_text]
 set clock_early [clock_at_port $early_text]
 set data_late [data_arrival $late_text]
 set data_early [data_arrival $early_text]
 if {$clock_late ne "" && $clock_early ne "" && $data_late ne "" && $data_early ne ""} {
+  lassign $clock_late late_edge late_latency
+  lassign $clock_early early_edge early_latency
+  set period [get_property [get_clocks ob_clk] period]
   note [format "output bus changes from %.3f to %.3f ns after the ob_clk edge at the pin" \
-    [expr {$data_early - $clock_early}] [expr {$data_late - $clock_late}]]
-  note [format "ob_clk at its pin %.3f ns (late) and %.3f ns (early) after the ob_clk_src edge" \
-    $clock_late $clock_early]
+    [expr {$data_early - $early_edge - $early_latency}] \
+    [expr {$data_late - ($late_edge - $period) - $late_latency}]]
+  note [format "ob_clk at its pin %.3f ns (setup path) and %.3f ns (hold path) after its edge" \
+    $late_latency $early_latency]
+} else {
+  error "no timed path to the output bus, so its window cannot be measured"
 }
 
 # Report clock skew and latency
