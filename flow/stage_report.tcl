@@ -139,6 +139,20 @@ foreach clock {clk_core ib_clk ob_clk_src spi_sclk} {
   }
   note [format "  %-10s %5d clock pins, latency %.3f to %.3f ns" $clock [llength $pins] $earliest $latest]
 }
+
+# Report each macro's read path
+# The capture flops stand at the read-data pins, on the macro's clock branch
+# (Band rotator specification, section SRAM read).
+note "Read paths from each macro to its capture flops"
+foreach macro $macros {
+  set outputs [get_pins -of_objects $macro -filter "direction == output"]
+  set loads [get_pins -of_objects [get_nets -of_objects $outputs] -filter "direction == input"]
+  set macro_clock [get_property [lindex [get_pins -of_objects $macro -filter "is_clock"] 0] arrival_max_rise]
+  set capture_clock [get_pins -of_objects [get_cells -of_objects [lindex $loads 0]] -filter "is_clock"]
+  set capture_arrival [get_property [lindex $capture_clock 0] arrival_max_rise]
+  note [format "  %-45s slack %7s ns, capture clock %+.3f ns from the macro's" \
+    [get_full_name $macro] [worst_to max $loads] [expr {$capture_arrival - $macro_clock}]]
+}
 close $summary
 
 # List the worst paths and the skew
