@@ -213,10 +213,10 @@ Clocks and reset
    * - ``ob_clk_src``
      - East
      - A board source for the output bus, free running
-     - 100 MHz
+     - 100 MHz, high for 4.8 to 5.2 ns, edges of 0.9 to 1.1 ns
    * - ``ob_clk``
      - South, output
-     - The chip, a copy of ``ob_clk_src`` forwarded with the output data
+     - The chip, ``ob_clk_src`` inverted and delayed, forwarded with the output data
      - 100 MHz
    * - ``spi_sclk``
      - West

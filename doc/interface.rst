@@ -68,7 +68,7 @@ and 1.0 ns of hold, and the output bus gives you at least 5.0 ns of setup and
    * - ``ob_clk_src``
      - in
      -
-     - 10 ns period, free running, high for 4.8 to 5.2 ns
+     - 10 ns period, free running, high for 4.8 to 5.2 ns, edges of 0.9 to 1.1 ns
      - Output bus clock from the board
    * - ``ob_clk``
      - out
@@ -134,9 +134,11 @@ and 1.0 ns of hold, and the output bus gives you at least 5.0 ns of setup and
 The four clocks ``clk_core``, ``ib_clk``, ``ob_clk_src`` and ``spi_sclk`` are
 asynchronous to one another. ``ob_clk`` runs whenever ``ob_clk_src`` runs,
 resets included. It is ``ob_clk_src`` inverted, so that it rises about half a
-period after the bus changes, and the window on ``ob_data`` then depends on the
-high time of ``ob_clk_src``. Keep that high time within 5.0 ± 0.2 ns (a duty
-cycle of 48 to 52%). The chip also has eight core supply pairs and seven I/O supply
+period after the bus changes. It therefore idles high while ``ob_clk_src`` is
+held low. The window on ``ob_data`` depends on the high time of ``ob_clk_src``
+and on the edge rate at its pin, since the chip forwards its falling edge. Keep
+the high time within 5.0 ± 0.2 ns (a duty cycle of 48 to 52%, measured at half
+the I/O supply) and the edges, 10% to 90%, within 0.9 to 1.1 ns. The chip also has eight core supply pairs and seven I/O supply
 pairs, listed with the pad ring in the Band rotator integration notes, section
 Pad ring.
 
@@ -908,8 +910,9 @@ Output port reset
 
 The output port reset empties the output FIFO, and the core's line words are
 accepted and discarded while it is asserted, so the core is never held up by it.
-The beat already on the bus completes its cycle, and ``ob_valid`` falls at the
-next rising edge of ``ob_clk``. A line cut by the reset has no ``ob_eoc``.
+The beat already on the bus completes its cycle, and ``ob_valid`` falls with
+the next beat's change, so that you sample it low at the following rising edge
+of ``ob_clk``. A line cut by the reset has no ``ob_eoc``.
 
 After the release the port sends what the core writes next. When the core is in
 the middle of a line at the release, the rest of that line is sent, ending with

@@ -798,58 +798,62 @@ about half a period after each launch. The receiver samples each beat on the
 first rising edge of ``ob_clk`` after it changes.
 
 Let *w* be the time from the ``ob_clk`` edge to the data change that the same
-edge would give without the inversion and the chain, *Δ* the delay of the chain
-and the inverter, and *δ* the deviation of the high time of ``ob_clk_src`` from
-5.0 ns. The data then change 5.0 + *w* − *Δ* ± *δ* ns after the preceding rising
-edge of ``ob_clk``, which must lie between 1.0 + 0.05 and 10.0 − 5.0 − 0.3 ns
-(the bounds with the clock uncertainty). Each corner therefore needs
+edge would give without the inversion and the chain, *Δ* the extra delay of
+``ob_clk`` that the inversion and the chain bring (the input pad's falling
+edge, the inverter, the delay cells and the buffers), and *δ* the deviation of
+the high time of ``ob_clk_src`` from 5.0 ns. The data then change
+5.0 + *w* − *Δ* ± *δ* ns after the preceding rising edge of ``ob_clk``, which
+must lie between 1.0 + 0.05 and 10.0 − 5.0 − 0.3 ns (the bounds with the clock
+uncertainty). Setup takes *Δ* with the early derate and hold with the late one,
+so each corner needs
 
 .. math::
 
-   0.3 + \delta + w_{max} \le \Delta \le 3.95 - \delta + w_{min}
+   \Delta_{early} \ge 0.3 + \delta + w_{max}, \qquad
+   \Delta_{late} \le 3.95 - \delta + w_{min}
 
 *w* holds the launch flops' clock against the pad driver's, their clock to
 output, the difference between the pads' rising and falling delays, the spread
 of the bits along the pad row and the 5% derates. *Δ* grows from the fast to the
-slow corner by the delay cells' ratio, about 2.4 with the derates. The half
-period does not change with the corner, which is what makes the window fit.
+slow corner by about 2.1 times. The half period does not change with the corner,
+which is what makes the window fit. The input pad of ``ob_clk_src`` falls 0.8 ns
+(fast) to 1.2 ns (slow) slower than it rises at a 1.0 ns edge, and the
+difference grows with the edge, so *Δ* depends on the board's edge rate. The
+constraints time the bus with 0.9 ns edges for setup and 1.1 ns edges for hold,
+and carry *δ* = 0.2 ns as uncertainty on ``ob_clk`` (0.5 ns for setup, 0.25 ns
+for hold).
 
-.. list-table:: Output bus window (estimate from run cts-4, placement wires)
+The chain is three ``sg13g2_dlygate4sd3_1``, one ``sg13g2_buf_1`` and one
+``sg13g2_buf_4`` beside the ``ob_clk`` pad, behind the inverter. It was sized
+from the clock tree stage, where three delay cells and the ``sg13g2_buf_4``
+gave these slacks on placement wires (run cts-5):
+
+.. list-table:: Output bus slack after the clock trees, three delay cells (run cts-5)
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 30 30
 
-   * - Item
-     - Fast corner (ns)
-     - Slow corner (ns)
-   * - *w*, earliest to latest bit
-     - −0.29 to 0.83
-     - −0.13 to 2.32
-   * - *δ*, high time of ``ob_clk_src`` 5.0 ± 0.2 ns
-     - 0.2
-     - 0.2
-   * - Least *Δ*, from the setup bound
-     - 1.33
-     - 2.82
-   * - Greatest *Δ*, from the hold bound
-     - 3.46
-     - 3.62
-   * - *Δ* of four ``sg13g2_dlygate4sd3_1``, one ``sg13g2_buf_4`` and the inverter
-     - about 1.4 (early)
-     - about 3.2 (late)
+   * - Corner
+     - Setup (ns)
+     - Hold (ns)
+   * - Slow
+     - −0.082
+     - 0.291
+   * - Fast
+     - 0.267
+     - 1.571
 
-The binding pair is the fast corner's setup bound and the slow corner's hold
-bound. At δ = 0 they allow *Δ* from 1.13 to 1.57 ns at the fast corner, so the
-chain leaves about ±0.2 ns, which the SDC gives to the duty cycle of
-``ob_clk_src`` as clock uncertainty on ``ob_clk`` (0.5 ns for setup, 0.25 ns for
-hold). The routed figures are in the run records.
+The slow corner's setup and hold bounds bind. The ``sg13g2_buf_1``, about
+0.14 ns at the slow corner, moves *Δ* towards the middle of the slow corner's
+room. The routed figures are in the run records.
 
 Two other schemes were worked through and do not fit. With the bus and
 ``ob_clk`` on the same edge, hold padding in the data path must lift the fast
 corner's earliest change by about 1.35 ns, and the same cells then push the slow
 corner's latest change about 1 ns past the setup bound (runs final-1 and cts-4).
 Placing the launch flops at their pads and clocking them from one branch with
-the pad driver (run cts-4) cut the bit spread at the slow corner but not the
-pads' own rise and fall difference and derates, which set most of *w*.
+the pad driver (run cts-4) left the fast corner's hold 1.34 ns short and the
+slow corner's setup 2.63 ns clear, so no padding with a ratio above 2.0 fits.
+The pads' own rise and fall difference and their derates set most of *w*.
 
 Input bus and SPI
 -----------------
