@@ -385,7 +385,7 @@ chain.
        setup bound, 0.15 ns on the slow setup bound and 0.33 ns on the slow
        hold bound.
      - Routed timing of the output bus at both corners
-     - Open, no run yet with the inverted clock
+     - Chain cut to three delay cells and two buffers, sized from run cts-5
    * - O2
      - serious
      - The window depends on the edge rate of ``ob_clk_src``, which no document
@@ -401,7 +401,7 @@ chain.
        the first timing update changed the reported slew but not the pad's
        delay, so the range must be set before any timing is read.
      - Routed timing at both ends of the stated range
-     - Open
+     - The SDC times the bus with 0.9 ns edges for setup and 1.1 ns for hold; the interface states the range
    * - O3
      - serious
      - The requirements give the output clock as 100 MHz from a board source,
@@ -417,7 +417,7 @@ chain.
        still calls ``ob_clk`` a copy of ``ob_clk_src`` and gives neither the
        duty cycle nor the inversion.
      - Interface and integration notes
-     - Open
+     - Open, the customer must accept the duty cycle and edge rate; the interface and integration notes now state both
    * - O4
      - minor
      - The derivation names the fast corner's setup bound and the slow corner's
@@ -433,7 +433,7 @@ chain.
        *Δ* at each corner, in place of the ratio argument, and one figure for
        the chain.
      - Specification, section Output bus window
-     - Open
+     - The specification gives the bounds with early and late Δ
    * - O5
      - minor
      - The stage report's line "output bus changes from ... after the ob_clk
@@ -449,7 +449,7 @@ chain.
        clock's delay on the hold path, and the same plus 10 ns on the setup
        path.
      - Stage report of the next run
-     - Open
+     - The stage report counts from the capture edge and labels the paths
    * - O6
      - minor
      - The specification takes *w* from run cts-4 and the failed schemes from
@@ -461,7 +461,7 @@ chain.
      - Record run cts-4, or cite the run that gives *w*, and bring the table
        to routed figures.
      - Run records
-     - Open
+     - Runs cts-4 and cts-5 recorded
    * - O7
      - minor
      - ``ob_clk`` now idles high while ``ob_clk_src`` is held low, before the
@@ -472,7 +472,7 @@ chain.
        low at the next one.
      - State both in the interface.
      - Interface
-     - Open
+     - The interface states both
    * - O8
      - none
      - OpenSTA accepts ``-invert`` on a path that does not invert, and the
