@@ -141,8 +141,8 @@ check-current-density-fails: final
 	fi
 
 # Signal wires on Metal1 to Metal5, and pins above them only on bond pads
-# This stands in for sign-off's top_layer item, which counts the ports'
-# terminals on the bond pads as signal wires.
+# The specification's limits leave the signal layers to this check, since
+# every signal port is a bond pad on TopMetal2.
 check-routing-layers: final
 	@scripts/check_routing_layers --def $(BUILD_DIR)/final.def
 
@@ -306,7 +306,7 @@ layout-picture: gds
 # the verdict is not SIGNOFF PASS or any check fails.
 OWN_CHECKS = check-floorplan check-floorplan-fails check-floorplan-outline-fails check-scan check-scan-fails \
   scan-sim four-state-sim four-state-sim-fails check-routing-layers check-routing-layers-fails \
-  check-current-density check-current-density-fails
+  check-current-density check-current-density-fails pad-list pad-list-fails scan-order scan-order-fails
 .PHONY: signoff
 signoff: layout-picture
 	@status=0; \

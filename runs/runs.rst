@@ -135,16 +135,6 @@ global-route estimate after placement. DRC is not run before routing.
      - 0
      - 0 router violations, 0 antenna nets
      - not measured
-   * - signoff-4
-     - f296114
-     - complete sign-off run on final-3; SIGNOFF OPEN
-     - −0.054
-     - −0.063
-     - met at slow, −0.0085 at fast; output bus −0.695 / −1.134
-     - not run
-     - clean with density rules; LVS clean
-     - 1.122
-   * - eco-1
      - 6869fab
      - incremental repair of route-3, stopped five times
      - +0.023 on the repair's estimate
@@ -162,16 +152,6 @@ global-route estimate after placement. DRC is not run before routing.
      - 0
      - 0 router violations, 0 antenna nets
      - not measured
-   * - signoff-4
-     - f296114
-     - complete sign-off run on final-3; SIGNOFF OPEN
-     - −0.054
-     - −0.063
-     - met at slow, −0.0085 at fast; output bus −0.695 / −1.134
-     - not run
-     - clean with density rules; LVS clean
-     - 1.122
-   * - eco-2
      - bfe1418
      - repair on extracted wires and a fresh route
      - +0.177 on the repair's estimate
@@ -180,16 +160,6 @@ global-route estimate after placement. DRC is not run before routing.
      - 0
      - 0 router violations, 0 antenna nets
      - not measured
-   * - signoff-4
-     - f296114
-     - complete sign-off run on final-3; SIGNOFF OPEN
-     - −0.054
-     - −0.063
-     - met at slow, −0.0085 at fast; output bus −0.695 / −1.134
-     - not run
-     - clean with density rules; LVS clean
-     - 1.122
-   * - final-1
      - bfe1418
      - final views, GDS with seal ring and fill, own checks
      - −0.505 on nominal extraction
@@ -270,8 +240,26 @@ global-route estimate after placement. DRC is not run before routing.
      - not run
      - not run
      - not measured
+   * - cts-4
+     - 06f9289
+     - clock trees, output bus launch flops at their pads, same-edge forwarding
+     - output bus 2.631
+     - not reported
+     - output bus −1.182 / −1.339
+     - not run
+     - not run
+     - not measured
+   * - cts-5
+     - 06f9289
+     - clock trees, inverted forwarded clock with three delay cells, capture flops at the macro pins
+     - −0.082 at the output bus, 0.184 at registers and macros
+     - −0.082
+     - 0.191 / 0.046 at registers and macros; output bus 0.291 / 1.571
+     - not run
+     - not run
+     - not measured
 
-Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
+Records: `synth-1 <synth-1.rst>`_, `cts-4 <cts-4.rst>`_, `cts-5 <cts-5.rst>`_, `place-1 <place-1.rst>`_,
 `place-2 <place-2.rst>`_, `stitch-1 <stitch-1.rst>`_, `cts-1 <cts-1.rst>`_, `cts-2 <cts-2.rst>`_,
 `cts-3 <cts-3.rst>`_, `grt-1 <grt-1.rst>`_, `grt-2 <grt-2.rst>`_,
 `grt-3 <grt-3.rst>`_, `route-1 <route-1.rst>`_, `route-2 <route-2.rst>`_,

@@ -15,15 +15,20 @@ reason from a report, a review finding or a failing test.
 
 The frozen RTL has gone through the whole flow to a GDS with seal ring and
 fill, and `signoff run signoff/rotator.toml` has run in full on it three
-times. Run signoff-2 was the first to finish every check. Runs signoff-3 and
-signoff-4 judged the flow's later changes: sign-off's parasitic corners in the
-flow, 5 µm between the edge-buffer macros, the own metal fill and a fourth
-antenna round. The latest, run signoff-4 on run final-3 (flow at commit ec7a1ab),
-ends with SIGNOFF OPEN. The design is not signed off. What fails is listed in
-`signoff/pending` with its figure: 54 ps of setup at three endpoints and 8.5
-ps of hold at two, the output bus hold, one pin over capacitance, one clock pin
-over the slew limit at the typical corner, and the top-layer item, which is a
-fault of the command.
+times. The latest, run signoff-4 on run final-3 (flow at commit ec7a1ab), ends
+with SIGNOFF OPEN. The design is not signed off. What fails is listed in
+`signoff/pending` with its figure and the run that gave it.
+
+Since run signoff-4, one RTL change forwards `ob_clk` inverted through a delay
+chain, so that half a period of `ob_clk_src` carries the output bus window
+(Band rotator specification, section Output bus window). It needs a source
+duty cycle of 48 to 52% and edges of 0.9 to 1.1 ns, which the Band rotator
+interface states. The flow now places each macro's capture flops at its
+read-data pins and the bus launch flops at their pads, and the ECO stage routes
+only the nets it changes. After the clock trees (run cts-5) the output bus
+window opens at both corners but for 0.08 ns of setup at the slow corner, and
+every macro read path has at least 1.33 ns of slack. No routed run or sign-off
+has yet judged these changes.
 
 The die outline, from the south pad row and 53% starting utilization, is
 4,790.40 by 3,054.24 µm (14,631,031 µm²), with a core of 4,080.00 by 2,343.60 µm.
@@ -93,7 +98,7 @@ You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Y
 | `make place` | Floorplan, pad ring, macros, power grid, scan flops and placement |
 | `make stitch` | Stitches the scan chains after placement |
 | `make cts`, `make route` | Clock trees, global and detailed routing |
-| `make eco` | Repairs timing on the routed wires, extracted at sign-off's corners, and routes every signal net again |
+| `make eco` | Extracts the routed wires at sign-off's corners, repairs timing on them, and routes only the changed nets |
 | `make final` | Writes the final database, netlist, DEF and SPEF, and times each mode and corner |
 | `make gds` | Streams the GDS and adds the seal ring, the kit's fill and the own Activ, GatPoly and metal fill |
 | `make layout-picture` | Draws the final GDS into `build/rotator/final.png` |
@@ -102,6 +107,7 @@ You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Y
 | `make scan-order` | Traces every scan chain in the final database and writes the chain order file for the tester |
 | `make timing-reports` | Times every mode at the slow, typical and fast corners on sign-off's parasitics, into `build/rotator/timing/` |
 | `make signoff-early` | Runs sign-off's early checks on the placed design |
+| `make signoff` | Builds the GDS, runs `signoff run signoff/rotator.toml --record` alone, then every own check below with its failing case; fails unless the verdict is SIGNOFF PASS and every check passes |
 | `make unit-bench` | Builds and runs the five unit testbenches in `tb/unit/` |
 | `make ci` | What CI runs: the bench, mutants and coverage, the unit benches, placement and stitching, early sign-off, and the floorplan and scan checks with their failing cases |
 
@@ -124,7 +130,7 @@ from `tests/cases/`.
 | Scan shift through every chain of the final netlist | `make scan-sim` | the same target, on a broken chain |
 | No control output unknown after reset, four-state Icarus simulation of the final netlist | `make four-state-sim` | `make four-state-sim-fails` (an undriven `ob_valid` flop) |
 | Unit testbenches in `tb/unit/` | `make unit-bench` | `make unit-bench-fails` (a register bank whose `IRQ_ENABLE` resets to 0x0007) |
-| Signal wires on Metal1 to Metal5 only, and pins above Metal5 only on bond pads; stands in for sign-off's `routing:top_layer` item, which counts the bond-pad terminals as routing | `make check-routing-layers` | `make check-routing-layers-fails` (signal wires moved to TopMetal1) |
+| Signal wires on Metal1 to Metal5 only, and pins above Metal5 only on bond pads; the specification's limits leave the signal layers to this check, since every signal port is a bond pad on TopMetal2 | `make check-routing-layers` | `make check-routing-layers-fails` (signal wires moved to TopMetal1) |
 | DC current density of the supply grid, vias, pins and pad feed points against the technology LEF, from the IR check's current files | `make check-current-density` | `make check-current-density-fails` (one Metal5 segment at 1 A) |
 | Pad ring order on every edge against the specification's pad order | `make pad-list` | `make pad-list-fails` (two south pads swapped) |
 | Scan chains traced in the final database against the stitching stage's record | `make scan-order` | `make scan-order-fails` (a flop of chain 7 moved in the record) |
