@@ -70,6 +70,16 @@ global_route -allow_congestion -congestion_iterations 30 -verbose \
   -congestion_report_file $build_dir/reports/7_grt_congestion.rpt
 report_run_time "global route" $start
 
+# Repair antennas on the global routes
+# In run grt-4 the timing repair reached +0.151 ns at the slow corner, and the
+# stage ended at -0.750 ns after the repair's incremental route and the antenna
+# repair's jumpers and diodes. The antenna repair now comes first, so that the
+# timing repair sees its routes. The route stage repairs the antennas of the
+# nets that the timing repair adds.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+report_run_time "antenna repair" $start
+
 # Repair timing on the global routes
 # Setup reads worse here than after the tree, and the routed clock wires add
 # skew. The output bus is left out, for the reason given at the tree stage.
@@ -95,11 +105,24 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_grt_repair_congestion.rpt
 report_run_time "timing repair" $start
 
-# Repair antennas on the global routes
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# Repair again on the new routes
+# The repaired nets were timed on placement estimates, and their routes can
+# detour round a macro (run grt-4, a 230 um net routed 700 um round the lower
+# bucket table). A second round times them on their routes.
+estimate_parasitics -global_routing
+foreach corner $corners {
+  puts [format "after the first repair, %s corner: setup %.3f ns, hold %.3f ns" $corner \
+    [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+}
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -verbose
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/7_grt_repair_congestion.rpt
 check_placement -verbose
 check_antennas -report_file $build_dir/reports/7_grt_antennas.rpt
-report_run_time "antenna repair" $start
+report_run_time "second timing repair" $start
 
 # Time on the global routes
 estimate_parasitics -global_routing

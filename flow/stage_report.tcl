@@ -146,12 +146,20 @@ foreach clock {clk_core ib_clk ob_clk_src spi_sclk} {
 note "Read paths from each macro to its capture flops"
 foreach macro $macros {
   set outputs [get_pins -of_objects $macro -filter "direction == output"]
-  set loads [get_pins -of_objects [get_nets -of_objects $outputs] -filter "direction == input"]
+  set paths [find_timing_paths -path_delay max -through $outputs -sort_by_slack -group_path_count 1]
+  if {[llength $paths] == 0} {
+    error "no read path from [get_full_name $macro]"
+  }
+
+  # Read the path before any arrival query, which frees it
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  set capture_flop [get_cells -of_objects [get_property $path endpoint]]
+  set capture_clock [lindex [get_pins -of_objects $capture_flop -filter "is_clock"] 0]
   set macro_clock [get_property [lindex [get_pins -of_objects $macro -filter "is_clock"] 0] arrival_max_rise]
-  set capture_clock [get_pins -of_objects [get_cells -of_objects [lindex $loads 0]] -filter "is_clock"]
-  set capture_arrival [get_property [lindex $capture_clock 0] arrival_max_rise]
-  note [format "  %-45s slack %7s ns, capture clock %+.3f ns from the macro's" \
-    [get_full_name $macro] [worst_to max $loads] [expr {$capture_arrival - $macro_clock}]]
+  set capture_arrival [get_property $capture_clock arrival_max_rise]
+  note [format "  %-45s slack %7.3f ns, capture clock %+.3f ns from the macro's" \
+    [get_full_name $macro] $slack [expr {$capture_arrival - $macro_clock}]]
 }
 close $summary
 
