@@ -378,6 +378,46 @@ if {$stitched != $flop_total || $longest > 1.05 * $shortest} {
 }
 report_run_time stitch $start
 
+# Keep each output pad's net short
+# A chain that leaves an output bus launch flop for a flop far away loads the
+# flop's pad net with the chain wire. In run grt-5 the 1.55 mm wire from the
+# ob_eoc flop made that bit 0.7 ns later than the others at the slow corner,
+# outside the output bus window. The other loads of every flop that drives an
+# output pad move behind a buffer beside the flop.
+set isolated 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Q]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  set pad_loads {}
+  set other_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "c2p"} {
+      lappend pad_loads $iterm
+    } else {
+      lappend other_loads $iterm
+    }
+  }
+  if {[llength $pad_loads] == 0 || [llength $other_loads] == 0} {
+    continue
+  }
+  incr isolated
+  set buffer [add_cell sg13g2_buf_1 pad_isolation_$isolated [$inst getLocation]]
+  set branch [add_net pad_isolation_net_$isolated]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach iterm $other_loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+}
+puts "output pad nets isolated from other loads: $isolated"
+
 # Buffer the scan enable and the chain wires
 estimate_parasitics -placement
 repair_design

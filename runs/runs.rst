@@ -258,8 +258,26 @@ global-route estimate after placement. DRC is not run before routing.
      - not run
      - not run
      - not measured
+   * - cts-6
+     - fb6744b
+     - clock trees, delay chain with its last buffer
+     - 0.007 at the output bus, 0.184 at registers and macros
+     - 0.0
+     - 0.191 / 0.046 at registers and macros; output bus 0.193 / 1.531
+     - not run
+     - not run
+     - not measured
+   * - grt-4
+     - fb6744b
+     - global route, timing repair before the antenna repair
+     - −0.523 at registers and macros, −0.118 at the output bus
+     - −0.641
+     - 0.104 / 0.020 at registers and macros; output bus 0.192 / 1.525
+     - 0
+     - not run
+     - not measured
 
-Records: `synth-1 <synth-1.rst>`_, `cts-4 <cts-4.rst>`_, `cts-5 <cts-5.rst>`_, `place-1 <place-1.rst>`_,
+Records: `synth-1 <synth-1.rst>`_, `cts-4 <cts-4.rst>`_, `cts-5 <cts-5.rst>`_, `grt-4 <grt-4.rst>`_, `place-1 <place-1.rst>`_,
 `place-2 <place-2.rst>`_, `stitch-1 <stitch-1.rst>`_, `cts-1 <cts-1.rst>`_, `cts-2 <cts-2.rst>`_,
 `cts-3 <cts-3.rst>`_, `grt-1 <grt-1.rst>`_, `grt-2 <grt-2.rst>`_,
 `grt-3 <grt-3.rst>`_, `route-1 <route-1.rst>`_, `route-2 <route-2.rst>`_,
