@@ -846,6 +846,11 @@ The slow corner's setup and hold bounds bind. The ``sg13g2_buf_1``, about
 0.14 ns at the slow corner, moves *Δ* towards the middle of the slow corner's
 room. The routed figures are in the run records.
 
+Each launch flop stands in the first core row at its pad and drives the pad's
+net alone. Its scan chain successor and any other load sit behind a buffer
+beside the flop, because a chain wire of 1.55 mm on the ``ob_eoc`` pad net made
+that bit 0.7 ns later than the others at the slow corner (run grt-5).
+
 Two other schemes were worked through and do not fit. With the bus and
 ``ob_clk`` on the same edge, hold padding in the data path must lift the fast
 corner's earliest change by about 1.35 ns, and the same cells then push the slow
