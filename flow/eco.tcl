@@ -42,10 +42,11 @@ foreach inst [$block getInsts] {
 # repair splits nets of eight gates as over the fanout limit. In run eco-5 it
 # put an sg13g2_buf_1 on such a net, whose routed wires (0.197 pF) cost 0.97 ns
 # that the estimate did not show, and all 315 slow-corner setup misses ran
-# through it. The design repair therefore uses no buffer below drive 4.
-set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
+# through it. The design repair therefore uses no buffer below drive 4, and
+# no delay cell, which it would take next.
+set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd*}]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-unset_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
+unset_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd*}]
 repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 report_run_time "repair" $start
