@@ -285,8 +285,44 @@ global-route estimate after placement. DRC is not run before routing.
      - 0
      - not run
      - not measured
+   * - cts-7
+     - 599a5f5
+     - clean checkout and build folder, clock trees with the pad nets buffered
+     - 0.184 at registers and macros, 0.485 at the output bus
+     - 0.0
+     - 0.191 / 0.046 at registers and macros; output bus 0.158 / 1.518
+     - not run
+     - not run
+     - not measured
+   * - grt-6
+     - 599a5f5
+     - global route of the same run
+     - 0.057 at registers and macros, 0.477 at the output bus
+     - 0.0
+     - 0.104 / 0.029 at registers and macros; output bus 0.157 / 1.512
+     - 0
+     - not run
+     - not measured
+   * - route-6
+     - 599a5f5
+     - detailed route of the same run, three antenna rounds
+     - 0.476 (both corners in one session)
+     - not reported
+     - −0.060 / −0.058 (both corners in one session)
+     - 0
+     - 0 router violations, 0 antenna violations
+     - not measured
+   * - eco-5
+     - 599a5f5
+     - incremental ECO, then final extraction
+     - −0.418 through one ECO fanout buffer; 0.768 at the output bus
+     - −40.8
+     - 0.100 / 0.028 at registers and macros; output bus 0.096 / 1.511
+     - 0
+     - 0 router violations
+     - not measured
 
-Records: `synth-1 <synth-1.rst>`_, `cts-4 <cts-4.rst>`_, `cts-5 <cts-5.rst>`_, `grt-4 <grt-4.rst>`_, `grt-5 <grt-5.rst>`_, `place-1 <place-1.rst>`_,
+Records: `synth-1 <synth-1.rst>`_, `cts-4 <cts-4.rst>`_, `cts-5 <cts-5.rst>`_, `grt-4 <grt-4.rst>`_, `grt-5 <grt-5.rst>`_, `eco-5 <eco-5.rst>`_, `place-1 <place-1.rst>`_,
 `place-2 <place-2.rst>`_, `stitch-1 <stitch-1.rst>`_, `cts-1 <cts-1.rst>`_, `cts-2 <cts-2.rst>`_,
 `cts-3 <cts-3.rst>`_, `grt-1 <grt-1.rst>`_, `grt-2 <grt-2.rst>`_,
 `grt-3 <grt-3.rst>`_, `route-1 <route-1.rst>`_, `route-2 <route-2.rst>`_,
