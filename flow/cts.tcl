@@ -225,6 +225,11 @@ foreach cell $forward_cells {
   [$delay findITerm X] connect $next
   $delay setLocation [expr {$pad_x + ($index - 2) * 6000}] [expr {$row_y + 3 * 3780}]
   $delay setPlacementStatus PLACED
+
+  # Tie the supplies first, since global_connect passes over a cell marked do
+  # not touch, and run signoff-5 found these cells' supply pins on no net.
+  [$delay findITerm VDD] connect [$block findNet VDD]
+  [$delay findITerm VSS] connect [$block findNet VSS]
   $delay setDoNotTouch 1
   set net $next
   incr index
@@ -263,6 +268,30 @@ proc leaves_below {net depth} {
   }
   return $leaves
 }
+
+# Give a register far from every leaf a leaf buffer of its own
+# In run signoff-5 a register on a trunk net 284 um from the trunk's driver,
+# across the lower bucket table, had 182 ps of clock slew at the typical
+# corner. The buffer stands beside the register, so only the trunk wire
+# reaches its input.
+set own_leaves 0
+proc give_own_leaf {iterm trunk} {
+  global block own_leaves
+  incr own_leaves
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clkbuf_own_leaf_$own_leaves]
+  set leaf [odb::dbNet_create $block clknet_own_leaf_$own_leaves]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $trunk
+  [$buffer findITerm X] connect $leaf
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  $iterm disconnect
+  $iterm connect $leaf
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "  [[$iterm getInst] getName] stays on trunk [$trunk getName] behind its own leaf buffer"
+}
+
 set trunk_sinks {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
@@ -302,7 +331,7 @@ foreach net [$block getNets] {
       }
     }
     if {$best eq "" || $best_distance > 100 * $dbu} {
-      puts "  [[$iterm getInst] getName] stays on trunk [$net getName]: no leaf within 100 um has room"
+      give_own_leaf $iterm $net
       continue
     }
     $iterm disconnect
@@ -312,7 +341,7 @@ foreach net [$block getNets] {
       [$best getName] [expr {$best_distance / double($dbu)}]]
   }
 }
-puts "registers moved off trunk nets: [llength $trunk_sinks]"
+puts "registers moved off trunk nets: [llength $trunk_sinks], given their own leaf buffer: $own_leaves"
 
 # Time the built tree
 estimate_parasitics -placement
