@@ -4,7 +4,7 @@ The band rotator is a stand-alone chip that turns a rasterized band of up to 1,0
 
 ![Final layout](runs/layout.png)
 
-The picture shows the final GDS of run final-3 (Metal3 to TopMetal2 and the
+The picture shows the final GDS of run signoff-5 (Metal3 to TopMetal2 and the
 seal ring, without fill): the eight edge-buffer macros in the four corners, the
 bucket tables and block links in the middle column, and the logic between them.
 
@@ -13,52 +13,57 @@ bucket tables and block links in the middle column, and the logic between them.
 The RTL is frozen at commit 0f1ccf7. After freeze, an RTL change needs a
 reason from a report, a review finding or a failing test.
 
-The frozen RTL has gone through the whole flow to a GDS with seal ring and
-fill, and `signoff run signoff/rotator.toml` has run in full on it three
-times. The latest, run signoff-4 on run final-3 (flow at commit ec7a1ab), ends
-with SIGNOFF OPEN. The design is not signed off. What fails is listed in
-`signoff/pending` with its figure and the run that gave it.
+The frozen RTL, with the one change below, has gone through the whole flow to
+a GDS with seal ring and fill from a clean checkout and an empty build folder,
+and `make signoff` has run on it (run signoff-5, flow at commit 9f300c3). Its
+verdict is SIGNOFF FAIL, and the design is not signed off. Every timing,
+capacitance, routing, LVS and DRC item passes. What fails is the supply
+connection of the five `ob_clk` delay cells, which stops the grid check and
+the drop analysis, and one clock pin over the slew limit at the typical
+corner. Both have their cause fixed in the clock tree stage (commit 676ce1a),
+which no routed run or sign-off has yet judged. The slack and electrical
+classes failed only because four pending rows had nothing left under them, and
+those rows are removed. `signoff/pending` lists what stays open with the runs
+that gave its figures.
 
-Since run signoff-4, one RTL change forwards `ob_clk` inverted through a delay
+The one RTL change after freeze forwards `ob_clk` inverted through a delay
 chain, so that half a period of `ob_clk_src` carries the output bus window
 (Band rotator specification, section Output bus window). It needs a source
 duty cycle of 48 to 52% and edges of 0.9 to 1.1 ns, which the Band rotator
-interface states. The flow now places each macro's capture flops at its
-read-data pins and the bus launch flops at their pads, and the ECO stage routes
-only the nets it changes. After the clock trees (run cts-5) the output bus
-window opens at both corners but for 0.08 ns of setup at the slow corner, and
-every macro read path has at least 1.33 ns of slack. No routed run or sign-off
-has yet judged these changes.
+interface states. On the routed wires the bus changes 1.206 to 3.873 ns after
+the `ob_clk` edge at the slow corner and 2.704 to 4.149 ns at the fast corner,
+inside the window of 1.25 to 4.50 ns (run eco-6).
 
 The die outline, from the south pad row and 53% starting utilization, is
 4,790.40 by 3,054.24 µm (14,631,031 µm²), with a core of 4,080.00 by 2,343.60 µm.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/` on the frozen RTL (runs
-route-5, eco-4, final-3 and signoff-4, at commit ec7a1ab, and bench-5 for the
-testbench).
+Figures come from the runs recorded in `runs/` on the frozen RTL: run
+signoff-5 with its flow stages eco-6 and route-6 (flow at commit 9f300c3), the
+earlier runs named in the table, and bench-5 for the testbench.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at the slow corner, 5% OCV, every mode, register and macro paths | slack at least 0 | −0.054 ns, 3 endpoints behind one edge-buffer macro's read port | signoff-4 |
-| Hold at register and macro inputs, slow and fast corners | slack at least 0 | met at slow; −0.0085 ns at fast, 2 macro address pins | signoff-4 |
-| Output bus against `ob_clk` at 10 pF | output delay 5.0 ns, hold 1.0 ns | setup met; hold misses by 0.69 ns slow and 1.13 ns fast | signoff-4 |
-| Slew, capacitance and fanout | Liberty and SDC limits | no pin over slew; 1 pin at 311.8 fF against 300 fF at the slow corner | signoff-4 |
-| Clock slew | 150 ps | 158.5 ps at one flop at the typical corner; slow and fast pass | signoff-4 |
-| Record throughput, dense band | `records_per_kcycle` at least 950 | 953 (951 before the testbench's clock phases moved) | bench-5, `+test=workload` |
+| Setup at the slow corner, 5% OCV, every mode, register and macro paths | slack at least 0 | 0.235 ns | signoff-5 |
+| Hold at register and macro inputs, slow and fast corners | slack at least 0 | 0.028 ns, at the fast corner | signoff-5 |
+| Output bus against `ob_clk` at 10 pF | output delay 5.0 ns, hold 1.0 ns | setup 0.768 ns and hold 0.096 ns slow, setup 0.408 ns and hold 1.511 ns fast | eco-6; sign-off's output items pass in signoff-5 |
+| Slew, capacitance and fanout | Liberty and SDC limits | pass | signoff-5 |
+| Clock slew | 150 ps | 181.6 ps at one flop on a trunk net at the typical corner; slow and fast pass | signoff-5 |
+| Record throughput, dense band | `records_per_kcycle` at least 950 | 953 | bench-5, `+test=workload`, and signoff-5 |
 | Output bus use, sparse band | `out_busy_pct` at least 95 | 100 | bench-5, `+test=workload` |
 | Memory BIST of all 12 macros | `bist_cycles` at most 30,000 | 20,495 | bench-5, `+test=workload` |
 | Bench runs, mutants, coverage | all pass; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | all pass; 30 of 30 and 20 of 20 mutants caught; 99.9% of lines, 99.4% of branches | bench-5 |
-| Gate-level simulation, equivalence, crossings, structure | pass | pass | signoff-4 |
-| Synthesized size | at most 96,000 cells, 1.5 times the specification's 64,000; estimate about 44,000 | 46,420 at `ACTIVE_DEPTH` 48, with the 4,542 synthesis buffers counted apart | route-4; size check passes in signoff-4 |
+| Gate-level simulation, equivalence, crossings, structure | pass | pass | signoff-5 |
+| Synthesized size | at most 96,000 cells, 1.5 times the specification's 64,000; estimate about 44,000 | 46,420 at `ACTIVE_DEPTH` 48, with the 4,542 synthesis buffers counted apart | route-4; size check passes in signoff-5 |
 | Starting utilization | 53% | 52.9% | route-5 |
-| Scan | 8 chains, lengths within 5% | 987 and 988 flops, 0.1% apart; shift simulation passes on the final netlist | final-3 |
-| Routing on Metal1 to Metal5 | no router or antenna violation | 0 and 0 | eco-4, signoff-4 |
-| DRC with density rules, seal ring and fill | clean, no waiver | clean with the kit's main and density rules; the extra rules left out, as at a release | signoff-4 |
-| LVS | clean | pass, 26 of 26 items | signoff-4 |
-| Static IR drop | 3% of the supply on each rail | 1.00% | signoff-4 |
-| DC current density, grid and pad connections | technology LEF limits | at most 0.69 of the limit, on Metal1 cell pins; every segment matched to the DEF (own check on the run's current files) | signoff-4 |
+| Scan | 8 chains, lengths within 5% | 987 and 988 flops, 0.1% apart; shift simulation passes on the final netlist | signoff-5 |
+| Routing on Metal1 to Metal5 | no router or antenna violation | 0 and 0 | route-6, eco-6, signoff-5 |
+| DRC with density rules, seal ring and fill | clean, no waiver | clean with the kit's main and density rules; the extra rules left out, as at a release | signoff-5 |
+| LVS | clean | pass, 26 of 26 items | signoff-5 |
+| Supply connection of every cell | every supply pin on its net | 10 pins of the five `ob_clk` delay cells on no net | signoff-5 |
+| Static IR drop | 3% of the supply on each rail | could not run for those pins; 1.00% in signoff-4 | signoff-5, signoff-4 |
+| DC current density, grid and pad connections | technology LEF limits | could not run, for want of the drop analysis's current files; at most 0.69 of the limit in signoff-4 | signoff-5, signoff-4 |
 
 ### Size by unit
 
@@ -114,8 +119,8 @@ You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Y
 Every stage keeps its database in `build/rotator/` and runs again only when the
 contents of its inputs change. The stages after placement run on eight threads,
 a count fixed so that runs repeat. From a clean folder, `make gds` takes about
-two hours and twenty minutes, most of it in the two detailed routes and the
-two metal fills.
+three hours, most of it in the global-route repair, the two detailed routes
+and the two metal fills, and `make signoff` another hour (run signoff-5).
 
 ### Own checks
 
