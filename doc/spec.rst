@@ -844,7 +844,22 @@ gave these slacks on placement wires (run cts-5):
 
 The slow corner's setup and hold bounds bind. The ``sg13g2_buf_1``, about
 0.14 ns at the slow corner, moves *Δ* towards the middle of the slow corner's
-room. The routed figures are in the run records.
+room. On the routed and extracted wires the full chain gives these slacks,
+and sign-off's output items pass at every corner (runs eco-6 and signoff-5):
+
+.. list-table:: Output bus slack on the routed wires (run eco-6)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Corner
+     - Setup (ns)
+     - Hold (ns)
+   * - Slow
+     - 0.768
+     - 0.096
+   * - Fast
+     - 0.408
+     - 1.511
 
 Each launch flop stands in the first core row at its pad and drives the pad's
 net alone. Its scan chain successor and any other load sit behind a buffer
