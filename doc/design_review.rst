@@ -385,7 +385,7 @@ chain.
        setup bound, 0.15 ns on the slow setup bound and 0.33 ns on the slow
        hold bound.
      - Routed timing of the output bus at both corners
-     - Chain cut to three delay cells and two buffers, sized from run cts-5
+     - Chain cut to three delay cells and two buffers, sized from run cts-5; on routed wires the bus has 0.768 / 0.096 ns of setup and hold at the slow corner and 0.408 / 1.511 ns at the fast corner, and sign-off's output items pass (runs eco-6 and signoff-5)
    * - O2
      - serious
      - The window depends on the edge rate of ``ob_clk_src``, which no document
@@ -401,7 +401,7 @@ chain.
        the first timing update changed the reported slew but not the pad's
        delay, so the range must be set before any timing is read.
      - Routed timing at both ends of the stated range
-     - The SDC times the bus with 0.9 ns edges for setup and 1.1 ns for hold; the interface states the range
+     - The SDC times the bus with 0.9 ns edges for setup and 1.1 ns for hold, the interface states the range, and the routed bus meets both (runs eco-6 and signoff-5)
    * - O3
      - serious
      - The requirements give the output clock as 100 MHz from a board source,
@@ -461,7 +461,7 @@ chain.
      - Record run cts-4, or cite the run that gives *w*, and bring the table
        to routed figures.
      - Run records
-     - Runs cts-4 and cts-5 recorded
+     - Runs cts-4 and cts-5 recorded; the specification gives the routed slacks of run eco-6
    * - O7
      - minor
      - ``ob_clk`` now idles high while ``ob_clk_src`` is held low, before the
