@@ -240,14 +240,22 @@ scan-sim: final
 .PHONY: eco final gds
 eco: route
 	@$(STAGE) $(STAMPS)/extract $(BUILD_DIR)/8_route_slow.spef $(LOGS)/8_extract.log \
-	  "$(STAMPS)/route flow/extract.tcl scripts/scale_spef.py $(COMMON)" $(OPENROAD_ROUTE) flow/extract.tcl
+	  "$(STAMPS)/route flow/extract.tcl scripts/scale_spef.py $(COMMON)" \
+	  env EXTRACT_STAGE=8_route $(OPENROAD_ROUTE) flow/extract.tcl
 	@$(STAGE) $(STAMPS)/eco $(BUILD_DIR)/9_eco.odb $(LOGS)/9_eco.log \
-	  "$(STAMPS)/extract flow/eco.tcl $(COMMON)" $(OPENROAD_ROUTE) flow/eco.tcl
+	  "$(STAMPS)/extract flow/eco.tcl $(COMMON)" \
+	  env ECO_INPUT=8_route ECO_OUTPUT=9_eco $(OPENROAD_ROUTE) flow/eco.tcl
+	@$(STAGE) $(STAMPS)/extract_eco $(BUILD_DIR)/9_eco_slow.spef $(LOGS)/9_extract.log \
+	  "$(STAMPS)/eco flow/extract.tcl scripts/scale_spef.py $(COMMON)" \
+	  env EXTRACT_STAGE=9_eco $(OPENROAD_ROUTE) flow/extract.tcl
+	@$(STAGE) $(STAMPS)/eco_2 $(BUILD_DIR)/9_eco_2.odb $(LOGS)/9_eco_2.log \
+	  "$(STAMPS)/extract_eco flow/eco.tcl $(COMMON)" \
+	  env ECO_INPUT=9_eco ECO_OUTPUT=9_eco_2 $(OPENROAD_ROUTE) flow/eco.tcl
 
 # Final database, netlist and extracted wires, and their timing
 final: eco
 	@$(STAGE) $(STAMPS)/final $(BUILD_DIR)/final.odb $(LOGS)/final.log \
-	  "$(STAMPS)/eco flow/final.tcl scripts/scale_spef.py $(COMMON)" $(OPENROAD_ROUTE) flow/final.tcl
+	  "$(STAMPS)/eco_2 flow/final.tcl scripts/scale_spef.py $(COMMON)" $(OPENROAD_ROUTE) flow/final.tcl
 	@$(MAKE) --no-print-directory stage-report STAGE_NAME=final
 
 # Layout with seal ring and fill

@@ -3,7 +3,13 @@
 source [file dirname [info script]]/common.tcl
 set start [clock milliseconds]
 set ::clock_tree_built 1
-load_stage $build_dir/8_route.odb
+
+# Read the routed database of the round before
+# The first round repairs the detailed route, the second round the first
+# round's result on its own extracted wires.
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+load_stage $build_dir/$input.odb
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 set block [ord::get_db_block]
@@ -18,7 +24,7 @@ remove_fillers
 global_route -start_incremental
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/8_route_$corner.spef
+  read_spef -corner $corner $build_dir/${input}_$corner.spef
 }
 
 # Leave the output bus out, as at the earlier stages
@@ -36,8 +42,13 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, capacitance, setup and hold
-# Every other wire is kept, so the margins cover only the estimates of the new
-# nets: 10% of slew and capacitance, 0.05 ns of setup and 0.03 ns of hold.
+# Every other wire is kept, so the margins cover the estimates of the new nets
+# (10% of slew and capacitance, 0.05 ns of setup) and the detours that the
+# router makes on nets beside the new cells. In run eco-7 the router rerouted
+# the net to a macro address pin, whose hold slack fell from at least 0.042 ns
+# in the repair to -0.012 ns on the extracted wires. The hold margin is
+# therefore 0.05 ns, and a second round repairs what the first round's wires
+# leave.
 # The antenna diodes count as loads here, though not at sign-off, so the design
 # repair splits nets of eight gates as over the fanout limit. In run eco-5 it
 # put an sg13g2_buf_1 on such a net, whose routed wires (0.197 pF) cost 0.97 ns
@@ -48,7 +59,7 @@ set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd*}]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 unset_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd*}]
 repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 report_run_time "repair" $start
 
 # Legalise only the new and resized cells
@@ -76,17 +87,20 @@ foreach inst [$block getInsts] {
 puts "cells added, resized or moved: $changed of [llength [$block getInsts]]"
 
 # Route the changed nets
-global_route -end_incremental -congestion_report_file $build_dir/reports/9_eco_congestion.rpt
-detailed_route -output_drc $build_dir/reports/9_eco_drc.rpt -droute_end_iter 30 \
-  -drc_report_iter_step 5 -verbose 1
-report_run_time "routing" $start
+# A round that changed no cell keeps every wire and skips the detailed router.
+global_route -end_incremental -congestion_report_file $build_dir/reports/${output}_congestion.rpt
+if {$changed > 0} {
+  detailed_route -output_drc $build_dir/reports/${output}_drc.rpt -droute_end_iter 30 \
+    -drc_report_iter_step 5 -verbose 1
+  report_run_time "routing" $start
+}
 
 # Repair antennas on the new wires
 set rounds 0
 while {[check_antennas] > 0 && $rounds < 6} {
   incr rounds
   repair_antennas sg13g2_antennanp -iterations 3
-  detailed_route -output_drc $build_dir/reports/9_eco_drc.rpt -droute_end_iter 30 -verbose 1
+  detailed_route -output_drc $build_dir/reports/${output}_drc.rpt -droute_end_iter 30 -verbose 1
   report_run_time "antenna round $rounds" $start
 }
 
@@ -95,5 +109,5 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 
 global_connect
-write_db $build_dir/9_eco.odb
+write_db $build_dir/$output.odb
 report_run_time "ECO stage" $start

@@ -3,7 +3,8 @@
 source [file dirname [info script]]/common.tcl
 set start [clock milliseconds]
 set ::clock_tree_built 1
-load_stage $build_dir/8_route.odb
+set stage $::env(EXTRACT_STAGE)
+load_stage $build_dir/$stage.odb
 
 # Extract at sign-off's corners
 # The platform's rules are nominal. As at sign-off, the slow corner takes 1.12
@@ -13,9 +14,9 @@ load_stage $build_dir/8_route.odb
 # session of its own.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/8_route.spef
+write_spef $build_dir/$stage.spef
 foreach {corner factor} {slow 1.12 fast 0.88} {
-  exec python3 $::env(PROJECT_ROOT)/scripts/scale_spef.py $build_dir/8_route.spef \
-    $build_dir/8_route_$corner.spef $factor
+  exec python3 $::env(PROJECT_ROOT)/scripts/scale_spef.py $build_dir/$stage.spef \
+    $build_dir/${stage}_$corner.spef $factor
 }
 report_run_time "extraction" $start

@@ -103,7 +103,7 @@ You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Y
 | `make place` | Floorplan, pad ring, macros, power grid, scan flops and placement |
 | `make stitch` | Stitches the scan chains after placement |
 | `make cts`, `make route` | Clock trees, global and detailed routing |
-| `make eco` | Extracts the routed wires at sign-off's corners, repairs timing on them, and routes only the changed nets |
+| `make eco` | Extracts the routed wires at sign-off's corners, repairs timing on them and routes only the changed nets, then does so once more on the first round's extracted wires |
 | `make final` | Writes the final database, netlist, DEF and SPEF, and times each mode and corner |
 | `make gds` | Streams the GDS and adds the seal ring, the kit's fill and the own Activ, GatPoly and metal fill |
 | `make layout-picture` | Draws the final GDS into `build/rotator/final.png` |
