@@ -41,14 +41,41 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Delay each endpoint short of the hold margin
+# A move that repair_timing tries and takes back leaves the nets it touched on
+# placement estimates in place of the extracted wires. In run eco-7 that read
+# 0.126 ns at a macro address pin that the extracted wires put at -0.012 ns,
+# and the repair ended without a change there. Each endpoint below the margin
+# on the extracted wires therefore gets a delay cell at its pin first, where
+# the slow corner's setup slack leaves room for it. The margin of 0.05 ns also
+# covers the router's detours on nets beside the new cells, which took
+# 0.031 ns from that pin in run eco-7.
+set hold_margin 0.05
+set hold_pins [dict create]
+foreach corner $corners {
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    dict set hold_pins [get_full_name [get_property $path endpoint]] 1
+  }
+}
+set delayed 0
+foreach name [dict keys $hold_pins] {
+  set pin [get_pins $name]
+  set setup_slack [get_property [find_timing_paths -path_delay max -corner slow -to $pin] slack]
+  if {$setup_slack < 1.0} {
+    puts "hold endpoint $name left to the repair, setup slack [format %.3f $setup_slack] ns"
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+    -buffer_name ${output}_hold_$delayed -net_name ${output}_hold_net_$delayed
+  incr delayed
+}
+puts "delay cells at hold endpoints: $delayed of [dict size $hold_pins]"
+
 # Repair slew, capacitance, setup and hold
-# Every other wire is kept, so the margins cover the estimates of the new nets
-# (10% of slew and capacitance, 0.05 ns of setup) and the detours that the
-# router makes on nets beside the new cells. In run eco-7 the router rerouted
-# the net to a macro address pin, whose hold slack fell from at least 0.042 ns
-# in the repair to -0.012 ns on the extracted wires. The hold margin is
-# therefore 0.05 ns, and a second round repairs what the first round's wires
-# leave.
+# Every other wire is kept, so the margins cover the estimates of the new nets:
+# 10% of slew and capacitance and 0.05 ns of setup. A second round repairs
+# what the first round's wires leave.
 # The antenna diodes count as loads here, though not at sign-off, so the design
 # repair splits nets of eight gates as over the fanout limit. In run eco-5 it
 # put an sg13g2_buf_1 on such a net, whose routed wires (0.197 pF) cost 0.97 ns
@@ -59,7 +86,7 @@ set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd*}]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 unset_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd*}]
 repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 report_run_time "repair" $start
 
 # Legalise only the new and resized cells
