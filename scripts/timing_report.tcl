@@ -67,15 +67,19 @@ sta::redirect_string_begin
 report_checks -path_delay min -to $output_bus -format full -digits 3
 set early_text [sta::redirect_string_end]
 
-# Find the capture clock's latency, which is ob_clk's arrival at its pin
+# Find the capture edge and ob_clk's arrival at its pin
 proc clock_at_port {text} {
   set seen 0
+  set edge ""
   foreach line [split $text "\n"] {
     if {[string match "*data arrival time*" $line]} {
       set seen 1
     }
-    if {$seen && [regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+clock network delay \(propagated\)} $line -> value]} {
-      return $value
+    if {$seen && [regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+clock ob_clk \(rise edge\)} $line -> value]} {
+      set edge $value
+    }
+    if {$seen && $edge ne "" && [regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+clock network delay \(propagated\)} $line -> value]} {
+      return [list $edge $value]
     }
   }
   return ""
@@ -86,17 +90,22 @@ proc data_arrival {text} {
   }
   return ""
 }
-set clock_late [clock_at_port $late_text]
-set clock_early [clock_at_port $early_text]
 set data_late [data_arrival $late_text]
 set data_early [data_arrival $early_text]
 if {$mode eq "shift"} {
   note "output bus: timed against the tester's strobe on clk_core, data arrive [format {%.3f to %.3f} $data_early $data_late] ns after the clk_core edge"
-} elseif {$clock_late ne "" && $clock_early ne "" && $data_late ne "" && $data_early ne ""} {
+} elseif {[set clock_late [clock_at_port $late_text]] ne "" && [set clock_early [clock_at_port $early_text]] ne ""
+          && $data_late ne "" && $data_early ne ""} {
+  # Count each change from the ob_clk edge before it, at the pin
+  # A setup check's capture edge is the one after the change, a period later.
+  lassign $clock_late late_edge late_latency
+  lassign $clock_early early_edge early_latency
+  set period [get_property [get_clocks ob_clk] period]
   note [format "output bus: data change %.3f to %.3f ns after the ob_clk edge at the pin, where the receiver needs 1.000 to 5.000" \
-    [expr {$data_early - $clock_early}] [expr {$data_late - $clock_late}]]
-  note [format "output bus: ob_clk at its pin %.3f ns (early path) and %.3f ns (late path) after the ob_clk_src edge" \
-    $clock_early $clock_late]
+    [expr {$data_early - $early_edge - $early_latency}] \
+    [expr {$data_late - ($late_edge - $period) - $late_latency}]]
+  note [format "output bus: ob_clk at its pin %.3f ns (setup path) and %.3f ns (hold path) after its edge" \
+    $late_latency $early_latency]
 } else {
   error "no output bus window found in the paths to the output bus"
 }
