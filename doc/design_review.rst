@@ -385,7 +385,7 @@ chain.
        setup bound, 0.15 ns on the slow setup bound and 0.33 ns on the slow
        hold bound.
      - Routed timing of the output bus at both corners
-     - Chain cut to three delay cells and two buffers, sized from run cts-5; on routed wires the bus has 0.768 / 0.096 ns of setup and hold at the slow corner and 0.408 / 1.511 ns at the fast corner, and sign-off's output items pass (runs eco-6 and signoff-5)
+     - Chain cut to three delay cells and two buffers, sized from run cts-5; on routed wires the bus has 0.816 / 0.098 ns of setup and hold at the slow corner, 0.569 / 0.979 ns at the typical corner and 0.423 / 1.511 ns at the fast corner, and sign-off's output items pass (run release-1)
    * - O2
      - serious
      - The window depends on the edge rate of ``ob_clk_src``, which no document
@@ -401,7 +401,7 @@ chain.
        the first timing update changed the reported slew but not the pad's
        delay, so the range must be set before any timing is read.
      - Routed timing at both ends of the stated range
-     - The SDC times the bus with 0.9 ns edges for setup and 1.1 ns for hold, the interface states the range, and the routed bus meets both (runs eco-6 and signoff-5)
+     - The SDC times the bus with 0.9 ns edges for setup and 1.1 ns for hold, the interface states the range, and the routed bus meets both (run release-1)
    * - O3
      - serious
      - The requirements give the output clock as 100 MHz from a board source,
@@ -449,7 +449,7 @@ chain.
        clock's delay on the hold path, and the same plus 10 ns on the setup
        path.
      - Stage report of the next run
-     - The stage report counts from the capture edge and labels the paths
+     - The stage report counts from the capture edge and labels the paths. The hand-off timing reports kept the old count until commit 60e69fd, which run release-1's reports use
    * - O6
      - minor
      - The specification takes *w* from run cts-4 and the failed schemes from
@@ -461,7 +461,7 @@ chain.
      - Record run cts-4, or cite the run that gives *w*, and bring the table
        to routed figures.
      - Run records
-     - Runs cts-4 and cts-5 recorded; the specification gives the routed slacks of run eco-6
+     - Runs cts-4 and cts-5 recorded; the specification gives the routed slacks of run release-1
    * - O7
      - minor
      - ``ob_clk`` now idles high while ``ob_clk_src`` is held low, before the

@@ -30,7 +30,7 @@ The table gives every pad of the final database with the centre of its bond
 pad, measured from the lower left corner of the die. The pads of each edge are
 numbered from 1, west to east on the south and north edges and south to north
 on the west and east edges. ``make pad-list`` writes the table with
-``scripts/pad_list.tcl`` from the final database (run final-3) and fails when
+``scripts/pad_list.tcl`` from the final database (run release-1) and fails when
 an edge differs from the pad order of the Band rotator specification, section
 Pad ring. The table below is a copy of its output.
 
@@ -256,57 +256,59 @@ netlist with supply pins is read against the LEF views alone, without Liberty.
      - Layout of the whole chip with pad ring, bond pads, seal ring and fill,
        a copy of the GDS that sign-off judges
      - ``make views``
-     - final-3
+     - release-1
    * - LEF
      - ``rotator.lef``
      - Abstract of the die (macro ``rotator``, 4,790.40 by 3,054.24 µm) with
        the 80 bond pads on TopMetal2 as the pins of its 54 ports, and every
        other shape on Metal1 to TopMetal2 as an obstruction
      - ``make views``
-     - final-3
+     - release-1
    * - Liberty
      - ``rotator_slow.lib``, ``rotator_typ.lib``, ``rotator_fast.lib``
      - Timing model of the chip at its ports, pads inside, in the ``func``
        mode at the corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
        ``fast_1p32V_m40C``
      - ``make views``
-     - final-3
+     - release-1
    * - Netlist
      - ``rotator.v``, ``rotator_power.v``
      - Verilog netlist of the routed chip with the scan chains and the pads,
        without and with supply pins
      - ``make views``
-     - final-3
+     - release-1
    * - SPEF
      - ``rotator_slow.spef``, ``rotator_typ.spef``, ``rotator_fast.spef``
      - Parasitics of the routed wires at sign-off's corners
      - ``make views``
-     - final-3
+     - release-1
    * - SDC
      - ``rotator_func.sdc``, ``rotator_bist.sdc``, ``rotator_shift.sdc``
      - Constraints of each mode, flattened from the files in ``constraints/``
      - ``make views``
-     - final-3
+     - release-1
    * - Pad list
      - ``pad_list.txt``
      - Every pad with its side, order, cell, signal or supply and bond pad
        centre, as in section Pad ring
      - ``make pad-list``
-     - final-3
+     - release-1
    * - Scan order
      - ``rotator_scan_order.txt``
      - Order of every chain, one flop a line, as in section Scan
      - ``make scan-order``
-     - final-3
+     - release-1
    * - Timing
      - ``build/rotator/timing/MODE_CORNER.rpt``
      - Setup and hold summary and worst paths of each mode and corner, as in
        section Timing
      - ``make timing-reports``
-     - final-3
+     - release-1
 
-The design is not signed off. The open items are listed in ``signoff/pending``
-and in the README.
+These views belong to release 1.0, which sign-off passed in run release-1.
+One own check stays open, the DC current density of the Metal1 rail under the
+read-data pins of ``u_edge_h0_m0``, and ``signoff/pending`` and the README list
+it.
 
 The netlist without supply pins leaves out the corner cells, I/O fillers, bond
 pads and fill cells, which have no logic, and keeps the antenna diodes, which
@@ -341,9 +343,10 @@ Timing
 ``make timing-reports`` times the final database in every mode at every
 corner, one OpenROAD session for each, on the SPEF files above, with clocks
 propagated, 5% OCV and the specification's uncertainty. The figures below are
-from run final-3. Slacks are in ns.
+from run release-1. Slacks are in ns, and no endpoint fails in any mode or
+corner.
 
-.. list-table:: Worst slacks of run final-3
+.. list-table:: Worst slacks of run release-1
    :header-rows: 1
    :widths: 10 10 16 16 16 16 16
 
@@ -356,59 +359,58 @@ from run final-3. Slacks are in ns.
      - Hold, input bus
    * - ``func``
      - slow
-     - −0.054 (3 endpoints)
-     - 0.100
-     - 2.402
-     - −0.695 (18 endpoints)
-     - 0.100
+     - 0.246
+     - 0.148
+     - 0.816
+     - 0.098
+     - 0.148
    * - ``func``
      - typical
-     - 3.716
-     - 0.054
-     - 3.283
-     - −1.004 (18 endpoints)
-     - 0.387
+     - 3.713
+     - 0.112
+     - 0.569
+     - 0.979
+     - 0.426
    * - ``func``
      - fast
-     - 4.044
-     - −0.009 (2 endpoints)
-     - 3.759
-     - −1.134 (18 endpoints)
-     - 0.561
+     - 4.101
+     - 0.055
+     - 0.423
+     - 1.511
+     - 0.590
    * - ``shift``
      - slow
-     - 15.903
+     - 16.126
      - 0.201
-     - 8.508
-     - 7.844
-     - 6.858
+     - 8.368
+     - 7.271
+     - 6.923
    * - ``shift``
      - typical
-     - 16.712
-     - 0.054
-     - 12.373
-     - 4.661
-     - 7.930
+     - 16.846
+     - 0.112
+     - 12.277
+     - 4.323
+     - 7.974
    * - ``shift``
      - fast
-     - 17.263
-     - −0.009 (2 endpoints)
-     - 14.365
-     - 3.092
-     - 8.526
+     - 17.257
+     - 0.055
+     - 14.299
+     - 2.877
+     - 8.556
 
-The ``bist`` mode gives the same figures as ``func`` at every corner. The setup
-miss at the slow corner is the read path of ``u_edge_h0_m0`` into its capture
-register, and the hold misses at the fast corner are two address pins of
-``u_edge_h0_m3``, in both the ``func`` and ``shift`` modes.
+The ``bist`` mode gives the same figures as ``func`` at every corner. The
+worst setup path at the slow corner ends in the parity fill, and the worst
+hold at the fast corner is a write-data pin of ``u_edge_h1_m0``.
 
 The output bus is timed against the forwarded ``ob_clk`` at the pins. The
 receiver needs each change of the data between 1.0 and 5.0 ns after the
-``ob_clk`` edge. The data change from 0.234 to 2.418 ns after the edge at the
-slow corner, from −0.028 to 1.490 ns at the typical corner and from −0.129 to
-0.987 ns at the fast corner, so the window meets setup at every corner and
-misses hold at every corner. The input bus meets setup and hold at every
-corner within its window of 1.0 to 4.5 ns after ``ib_clk``.
+``ob_clk`` edge. The data change from 1.208 to 3.824 ns after the edge at the
+slow corner, from 2.141 to 4.018 ns at the typical corner and from 2.697 to
+4.132 ns at the fast corner, inside the window at every corner. The input bus
+meets setup and hold at every corner within its window of 1.0 to 4.5 ns after
+``ib_clk``.
 
 
 Memory BIST
@@ -615,7 +617,7 @@ length and lockup latches, and then one line per flop with its chain, its
 position and its instance name as in the netlist. Position 1 takes the scan
 input, and the last position drives the scan output.
 
-.. list-table:: Scan chains of run final-3
+.. list-table:: Scan chains of run release-1
    :header-rows: 1
    :widths: 7 12 12 8 61
 
@@ -656,26 +658,26 @@ domains' clock trees. No chain ends on the first stage of a synchronizer.
      - Position 1
      - Last position
    * - 0
-     - ``u_core/u_memory/u_edge_h0_m3/read_data[5]$_DFF_P_``
-     - ``u_core/u_memory/u_merge_pass/column_head[27][0]$_DFFE_PP_``
+     - ``u_core/u_memory/u_edge_h0_m3/read_data[8]$_DFF_P_``
+     - ``u_core/u_memory/u_edge_h0_m0/read_data[48]$_DFF_P_``
    * - 1
-     - ``u_core/u_memory/u_edge_h0_m3/read_data[46]$_DFF_P_``
-     - ``u_core/u_memory/u_port_h0.edge_record[7]$_DFFE_PP_``
+     - ``u_core/u_memory/u_edge_h0_m3/read_data[47]$_DFF_P_``
+     - ``u_core/u_register_bank/bist_pass_register[0]$_DFF_PN0_``
    * - 2
-     - ``u_core/u_sweep/u_active_list/entry_row[258]$_DFFE_PP_``
-     - ``u_core/u_memory/u_link_h0/read_data[0]$_DFF_P_``
+     - ``u_core/u_sweep/u_active_list/entry_row[259]$_DFFE_PP_``
+     - ``u_core/u_memory/u_link_h0/read_data[2]$_DFF_P_``
    * - 3
-     - ``u_core/u_output_port.u_fifo/storage[4][16]$_DFFE_PP_``
-     - ``u_core/u_sweep/u_active_list/entry_row[74]$_DFFE_PP_``
+     - ``u_core/u_output_port.u_fifo/storage[1][17]$_DFFE_PP_``
+     - ``u_core/u_sweep/u_active_list/entry_row[139]$_DFFE_PP_``
    * - 4
-     - ``u_core/u_output_port.u_fifo/storage[12][16]$_DFFE_PP_``
-     - ``u_core/u_memory/u_port_h1.link_write_data[6]$_DFFE_PP_``
+     - ``u_core/u_output_port.u_fifo/storage[8][16]$_DFFE_PP_``
+     - ``u_core/u_memory/u_link_h1/read_data[15]$_DFF_P_``
    * - 5
-     - ``u_core/u_output_port.u_fifo/storage[12][25]$_DFFE_PP_``
-     - ``u_core/u_output_port.u_fifo/storage[9][25]$_DFFE_PP_``
+     - ``u_core/u_output_port.u_fifo/storage[9][23]$_DFFE_PP_``
+     - ``u_core/u_memory/u_bucket_table_h1/captured_b_data[29]$_DFF_P_``
    * - 6
      - ``u_core/u_memory/u_edge_h1_m2/read_data[16]$_DFF_P_``
-     - ``u_core/u_memory/u_edge_h1_m1/read_data[63]$_DFF_P_``
+     - ``u_core/u_sweep/u_active_list/entry_row[89]$_DFFE_PP_``
    * - 7
      - ``u_core/u_spi_slave.miso$_DFF_PN0_``
-     - ``u_core/u_clock_reset.u_output_bus_reset.second_stage$_DFF_PN0_``
+     - ``u_core/u_output_port.bus_data[0]$_DFFE_PN0P_``

@@ -845,9 +845,9 @@ gave these slacks on placement wires (run cts-5):
 The slow corner's setup and hold bounds bind. The ``sg13g2_buf_1``, about
 0.14 ns at the slow corner, moves *Δ* towards the middle of the slow corner's
 room. On the routed and extracted wires the full chain gives these slacks,
-and sign-off's output items pass at every corner (runs eco-6 and signoff-5):
+and sign-off's output items pass at every corner (run release-1):
 
-.. list-table:: Output bus slack on the routed wires (run eco-6)
+.. list-table:: Output bus slack on the routed wires (run release-1)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -855,10 +855,13 @@ and sign-off's output items pass at every corner (runs eco-6 and signoff-5):
      - Setup (ns)
      - Hold (ns)
    * - Slow
-     - 0.768
-     - 0.096
+     - 0.816
+     - 0.098
+   * - Typical
+     - 0.569
+     - 0.979
    * - Fast
-     - 0.408
+     - 0.423
      - 1.511
 
 Each launch flop stands in the first core row at its pad and drives the pad's

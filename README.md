@@ -4,66 +4,80 @@ The band rotator is a stand-alone chip that turns a rasterized band of up to 1,0
 
 ![Final layout](runs/layout.png)
 
-The picture shows the final GDS of run signoff-5 (Metal3 to TopMetal2 and the
-seal ring, without fill): the eight edge-buffer macros in the four corners, the
-bucket tables and block links in the middle column, and the logic between them.
+The picture shows the final GDS of release 1.0 (run release-1, Metal3 to
+TopMetal2 and the seal ring, without fill): the eight edge-buffer macros in the
+four corners, the bucket tables and block links in the middle column, and the
+logic between them.
 
 ## Status
 
-The RTL is frozen at commit 0f1ccf7. After freeze, an RTL change needs a
-reason from a report, a review finding or a failing test.
+This is release 1.0, commit 4acdaff, tagged `v1.0`. The RTL is frozen at
+commit 0f1ccf7, and after freeze an RTL change needs a reason from a report, a
+review finding or a failing test.
 
-The frozen RTL, with the one change below, has gone through the whole flow to
-a GDS with seal ring and fill from a clean checkout and an empty build folder,
-and `make signoff` has run on it (run signoff-5, flow at commit 9f300c3). Its
-verdict is SIGNOFF FAIL, and the design is not signed off. Every timing,
-capacitance, routing, LVS and DRC item passes. What fails is the supply
-connection of the five `ob_clk` delay cells, which stops the grid check and
-the drop analysis, and one clock pin over the slew limit at the typical
-corner. Both have their cause fixed in the clock tree stage (commit 676ce1a),
-which no routed run or sign-off has yet judged. The slack and electrical
-classes failed only because four pending rows had nothing left under them, and
-those rows are removed. `signoff/pending` lists what stays open with the runs
-that gave its figures.
+One `make signoff` from a clean checkout of commit 4acdaff and an empty build
+folder built the chip from the RTL to a GDS with seal ring and fill and ran
+sign-off on it in 2 hours 59 minutes (run release-1). The verdict is SIGNOFF
+PASS, with 29 classes passed and none failed or open:
+
+```
+SIGNOFF PASS rotator: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+```
+
+Every own check and its failing case passed, except the DC current density
+check. It finds three Metal1 segments of the supply grid at up to 1.076 mA/µm
+against 1 mA/µm, in the rail under the read-data pins of edge macro
+`u_edge_h0_m0`, where the capture registers stand packed. That miss stays open
+in `signoff/pending` until the grid or the placement there changes. Sign-off
+itself has no current density item. The static drop is 0.98% on VDD and 0.94%
+on VSS.
 
 The one RTL change after freeze forwards `ob_clk` inverted through a delay
 chain, so that half a period of `ob_clk_src` carries the output bus window
 (Band rotator specification, section Output bus window). It needs a source
 duty cycle of 48 to 52% and edges of 0.9 to 1.1 ns, which the Band rotator
-interface states. On the routed wires the bus changes 1.206 to 3.873 ns after
-the `ob_clk` edge at the slow corner and 2.704 to 4.149 ns at the fast corner,
-inside the window of 1.25 to 4.50 ns (run eco-6).
+interface states and which the customer has still to accept. On the routed
+wires the bus changes 1.208 to 3.824 ns after the `ob_clk` edge at the slow
+corner and 2.697 to 4.132 ns at the fast corner, inside the window of 1.25 to
+4.50 ns.
+
+The hand-off views, the pad list, the scan chain order and the timing of every
+mode and corner come from the release database with `make views`, `make
+pad-list`, `make scan-order` and `make timing-reports`. The Band rotator
+integration notes list them with the run that made each.
 
 The die outline, from the south pad row and 53% starting utilization, is
 4,790.40 by 3,054.24 µm (14,631,031 µm²), with a core of 4,080.00 by 2,343.60 µm.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/` on the frozen RTL: run
-signoff-5 with its flow stages eco-6 and route-6 (flow at commit 9f300c3), the
-earlier runs named in the table, and bench-5 for the testbench.
+Figures come from run release-1 (commit 4acdaff, flow stages from the clean
+checkout), from route-4 and route-5 for synthesis and utilization, and from
+bench-5 for the testbench, whose figures sign-off's bench class confirmed in
+release-1.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at the slow corner, 5% OCV, every mode, register and macro paths | slack at least 0 | 0.235 ns | signoff-5 |
-| Hold at register and macro inputs, slow and fast corners | slack at least 0 | 0.028 ns, at the fast corner | signoff-5 |
-| Output bus against `ob_clk` at 10 pF | output delay 5.0 ns, hold 1.0 ns | setup 0.768 ns and hold 0.096 ns slow, setup 0.408 ns and hold 1.511 ns fast | eco-6; sign-off's output items pass in signoff-5 |
-| Slew, capacitance and fanout | Liberty and SDC limits | pass | signoff-5 |
-| Clock slew | 150 ps | 181.6 ps at one flop on a trunk net at the typical corner; slow and fast pass | signoff-5 |
-| Record throughput, dense band | `records_per_kcycle` at least 950 | 953 | bench-5, `+test=workload`, and signoff-5 |
-| Output bus use, sparse band | `out_busy_pct` at least 95 | 100 | bench-5, `+test=workload` |
-| Memory BIST of all 12 macros | `bist_cycles` at most 30,000 | 20,495 | bench-5, `+test=workload` |
+| Setup at the slow corner, 5% OCV, every mode, register and macro paths | slack at least 0 | 0.246 ns | release-1 |
+| Hold at register and macro inputs, slow, typical and fast corners | slack at least 0 | 0.055 ns, at the fast corner | release-1 |
+| Output bus against `ob_clk` at 10 pF | output delay 5.0 ns, hold 1.0 ns | setup 0.816 ns and hold 0.098 ns slow, 0.569 and 0.979 ns typical, 0.423 and 1.511 ns fast | release-1 |
+| Slew, capacitance and fanout | Liberty and SDC limits | pass | release-1 |
+| Clock slew | 150 ps | pass at every corner | release-1 |
+| Record throughput, dense band | `records_per_kcycle` at least 950 | 953 | bench-5, `+test=workload`, and release-1 |
+| Output bus use, sparse band | `out_busy_pct` at least 95 | 100 | bench-5, `+test=workload`, and release-1 |
+| Memory BIST of all 12 macros | `bist_cycles` at most 30,000 | 20,495 | bench-5, `+test=workload`, and release-1 |
 | Bench runs, mutants, coverage | all pass; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | all pass; 30 of 30 and 20 of 20 mutants caught; 99.9% of lines, 99.4% of branches | bench-5 |
-| Gate-level simulation, equivalence, crossings, structure | pass | pass | signoff-5 |
-| Synthesized size | at most 96,000 cells, 1.5 times the specification's 64,000; estimate about 44,000 | 46,420 at `ACTIVE_DEPTH` 48, with the 4,542 synthesis buffers counted apart | route-4; size check passes in signoff-5 |
+| Gate-level simulation, equivalence, crossings, structure | pass | pass | release-1 |
+| Synthesized size | at most 96,000 cells, 1.5 times the specification's 64,000; estimate about 44,000 | 46,420 at `ACTIVE_DEPTH` 48, with the 4,542 synthesis buffers counted apart; sign-off counts 51,015 | route-4; size check passes in release-1 |
 | Starting utilization | 53% | 52.9% | route-5 |
-| Scan | 8 chains, lengths within 5% | 987 and 988 flops, 0.1% apart; shift simulation passes on the final netlist | signoff-5 |
-| Routing on Metal1 to Metal5 | no router or antenna violation | 0 and 0 | route-6, eco-6, signoff-5 |
-| DRC with density rules, seal ring and fill | clean, no waiver | clean with the kit's main and density rules; the extra rules left out, as at a release | signoff-5 |
-| LVS | clean | pass, 26 of 26 items | signoff-5 |
-| Supply connection of every cell | every supply pin on its net | 10 pins of the five `ob_clk` delay cells on no net | signoff-5 |
-| Static IR drop | 3% of the supply on each rail | could not run for those pins; 1.00% in signoff-4 | signoff-5, signoff-4 |
-| DC current density, grid and pad connections | technology LEF limits | could not run, for want of the drop analysis's current files; at most 0.69 of the limit in signoff-4 | signoff-5, signoff-4 |
+| Cell area and power | none | 1.113 mm² of cells, 94.0 mW | release-1 |
+| Scan | 8 chains, lengths within 5% | 987 and 988 flops, 0.1% apart; shift simulation passes on the final netlist | release-1 |
+| Routing on Metal1 to Metal5 | no router or antenna violation | 0 and 0 | release-1 |
+| DRC with density rules, seal ring and fill | clean, no waiver | clean with the kit's main and density rules; the extra rules left out, as at a release | release-1 |
+| LVS | clean | pass, 26 of 26 items | release-1 |
+| Supply connection of every cell | every supply pin on its net | pass | release-1 |
+| Static IR drop | 3% of the supply on each rail | 0.98% on VDD, 0.94% on VSS | release-1 |
+| DC current density, grid and pad connections | technology LEF limits | 3 Metal1 segments at cell pins over the limit, at most 1.076 times it; Metal1 rails up to 0.85 times; every other layer, via and feed point at most 0.23 times | release-1, open |
 
 ### Size by unit
 
@@ -119,8 +133,9 @@ You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Y
 Every stage keeps its database in `build/rotator/` and runs again only when the
 contents of its inputs change. The stages after placement run on eight threads,
 a count fixed so that runs repeat. From a clean folder, `make gds` takes about
-three hours, most of it in the global-route repair, the two detailed routes
-and the two metal fills, and `make signoff` another hour (run signoff-5).
+two hours, most of it in the global-route repair, the detailed route, the two
+ECO rounds and the two fills, and `make signoff` another 51 minutes of
+sign-off and 5 minutes of own checks (run release-1).
 
 ### Own checks
 
