@@ -129,6 +129,18 @@ which counted the window from the wrong ``ob_clk`` edge and printed 6.208 to
 to 3.824 ns. The pad list matches the specification's pad order on all four
 edges, and the scan order file matches the stitching stage's record.
 
+Antenna rules without diode credit
+----------------------------------
+
+Sign-off's antenna class and the kit's antenna deck credit a diode that only a
+higher metal joins. After the run, the kit's antenna deck was run on the
+release GDS in a scratch folder with that credit taken away (27 minutes, not
+part of the flow). It reports one net, two input gates of
+``u_core/u_sweep/u_active_list/_13988_`` (``sg13g2_nand2_1``) at a cumulative
+ratio of 200.34 on Metal5 and above, against a limit of 200. No other gate is
+reported. The kit's deck with its diode credit passes this net, and it is not
+in ``signoff/pending``.
+
 Comparison with the README
 --------------------------
 
@@ -143,7 +155,7 @@ What was not checked
 
 The GDS copy among the views was compared byte for byte with the judged GDS
 but not read back. No tool outside OpenROAD read the LEF, Liberty or SDC
-views. The stricter antenna deck of the kit was not run on this GDS. The own
+views. The own
 current density check fails as described. The output bus window still depends
 on the board's ``ob_clk_src`` duty cycle and edge rate, which the customer has
 not yet accepted.

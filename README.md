@@ -30,7 +30,9 @@ against 1 mA/µm, in the rail under the read-data pins of edge macro
 `u_edge_h0_m0`, where the capture registers stand packed. That miss stays open
 in `signoff/pending` until the grid or the placement there changes. Sign-off
 itself has no current density item. The static drop is 0.98% on VDD and 0.94%
-on VSS.
+on VSS. The kit's antenna deck, run once without its credit for diodes that
+only a higher metal joins, finds one net at a ratio of 200.34 against 200
+(run release-1), which the deck with its credit and sign-off pass.
 
 The one RTL change after freeze forwards `ob_clk` inverted through a delay
 chain, so that half a period of `ob_clk_src` carries the output bus window
