@@ -12,8 +12,9 @@ logic between them.
 ## Status
 
 This is release 1.0, commit 4acdaff, tagged `v1.0`. The commits after it add
-the run records, the documents and the open item below, and correct the output bus line of the timing
-reports, and change no RTL, constraint or flow stage. The RTL is frozen at
+the run records, the documents and the open item below and correct the output
+bus line of the timing reports. They change no RTL, constraint or flow stage.
+The RTL is frozen at
 commit 0f1ccf7, and after freeze an RTL change needs a reason from a report, a
 review finding or a failing test.
 
