@@ -120,24 +120,47 @@ check-scan-fails: stitch
 	  fi; \
 	done
 
-# Current density of the supply grid and pad connections, from the IR check's
-# current files
+# Current density of the supply grid and pad connections
+# Each supply net is written out with the IR check's resistances, powers and
+# feed points, and solved again with one join for each cell's supply terminal,
+# since the IR solver's own joins short the Metal1 rails under wide cells (see
+# scripts/solve_supply). Each net's network takes an openroad session of its own.
 CURRENT_DIR = build/signoff/rotator/ir
+SUPPLY_DIR = $(BUILD_DIR)/supply
+SUPPLY_NETS = VDD VSS
 CURRENT_DENSITY_OPTIONS = --nets VDD,VSS --def $(BUILD_DIR)/final.def \
   --lef $(IHP_DIR)/lef/sg13g2_tech.lef $(IHP_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
-.PHONY: check-current-density check-current-density-fails
+.PHONY: supply-currents check-current-density check-current-density-fails
 
-check-current-density: final
-	@scripts/check_current_density $(CURRENT_DIR) $(CURRENT_DENSITY_OPTIONS)
+supply-currents: final
+	@mkdir -p $(SUPPLY_DIR) $(LOGS)
+	@echo "supply-currents: writing the supply networks"
+	@printf "NET=%s\n" $(SUPPLY_NETS) \
+	  | IR_FOLDER=$(CURRENT_DIR) NETWORK_FOLDER=$(SUPPLY_DIR) FINAL_ODB=$(BUILD_DIR)/final.odb \
+	    $(SESSIONS) scripts/supply_network.tcl $(LOGS)/supply_network "^supply network: .* written"
+	@scripts/solve_supply $(SUPPLY_DIR) --nets $$(echo $(SUPPLY_NETS) | tr " " ,) --out $(SUPPLY_DIR)
 
-check-current-density-fails: final
-	@tests/cases/current_density_overload.sh $(CURRENT_DIR) build/check_current_density_broken
-	@if scripts/check_current_density build/check_current_density_broken $(CURRENT_DENSITY_OPTIONS) | tee build/check_current_density_broken/run.log; then \
+check-current-density: supply-currents
+	@scripts/check_current_density $(CURRENT_DIR) --currents $(SUPPLY_DIR) $(CURRENT_DENSITY_OPTIONS)
+
+check-current-density-fails: supply-currents
+	@tests/cases/current_density_overload.sh $(SUPPLY_DIR) build/check_current_density_broken
+	@if scripts/check_current_density $(CURRENT_DIR) --currents build/check_current_density_broken \
+	    $(CURRENT_DENSITY_OPTIONS) | tee build/check_current_density_broken/run.log; then \
 	  echo "check-current-density-fails: the check passed an overloaded Metal5 wire"; exit 1; \
 	elif ! grep -q "^FAIL: VSS Metal5 wire at" build/check_current_density_broken/run.log; then \
 	  echo "check-current-density-fails: the check failed, but not on the Metal5 wire"; exit 1; \
 	else \
 	  echo "check-current-density-fails: the check failed on the Metal5 wire as expected"; \
+	fi
+	@tests/cases/current_density_cell_sink.sh $(SUPPLY_DIR) build/check_current_density_sink
+	@if scripts/check_current_density $(CURRENT_DIR) --currents build/check_current_density_sink \
+	    $(CURRENT_DENSITY_OPTIONS) | tee build/check_current_density_sink/run.log; then \
+	  echo "check-current-density-fails: the check passed a cell that draws 20 mA"; exit 1; \
+	elif ! grep -q "^FAIL: VSS Metal1 " build/check_current_density_sink/run.log; then \
+	  echo "check-current-density-fails: the check failed, but not on a VSS Metal1 segment"; exit 1; \
+	else \
+	  echo "check-current-density-fails: the check failed on the Metal1 rail of a cell that draws 20 mA as expected"; \
 	fi
 
 # Signal wires on Metal1 to Metal5, and pins above them only on bond pads
