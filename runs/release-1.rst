@@ -103,7 +103,9 @@ was 0.69. Every other layer, via and pad feed point stays at 0.23 of its limit
 or below, and VSS passes with 0.83 at most. The miss stays in
 ``signoff/pending``; the fix is denser Via1 stacks or a Metal2 strap over those
 rows, or capture registers spread over more rows, and it needs a new run from
-the power grid or placement stage.
+the power grid or placement stage. Run supply-1 later traced the figures to the
+drop solver's joins of each cell terminal across the rail, and the check now
+solves the supply networks again with one join per terminal.
 
 The checks of the release were the floorplan, the die outline, the scan
 chains, the scan shift simulation and the four-state simulation of the final

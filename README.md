@@ -113,7 +113,7 @@ their estimates.
 
 ## Build and test
 
-You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys, Verilator 5.046, Icarus Verilog, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command. The outputs go under `build/`.
+You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys, Verilator 5.046, Icarus Verilog, KLayout, ngspice 45 with its KLU solver, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command. The outputs go under `build/`.
 
 | Command | Does |
 |---|---|
@@ -156,7 +156,7 @@ from `tests/cases/`.
 | No control output unknown after reset, four-state Icarus simulation of the final netlist | `make four-state-sim` | `make four-state-sim-fails` (an undriven `ob_valid` flop) |
 | Unit testbenches in `tb/unit/` | `make unit-bench` | `make unit-bench-fails` (a register bank whose `IRQ_ENABLE` resets to 0x0007) |
 | Signal wires on Metal1 to Metal5 only, and pins above Metal5 only on bond pads; the specification's limits leave the signal layers to this check, since every signal port is a bond pad on TopMetal2 | `make check-routing-layers` | `make check-routing-layers-fails` (signal wires moved to TopMetal1) |
-| DC current density of the supply grid, vias, pins and pad feed points against the technology LEF, from the IR check's current files | `make check-current-density` | `make check-current-density-fails` (one Metal5 segment at 1 A) |
+| DC current density of the supply grid, vias, pins and pad feed points against the technology LEF, on each supply network written with the IR check's settings and solved again with one join per cell supply terminal | `make check-current-density` | `make check-current-density-fails` (one Metal5 segment at 1 A, one cell drawing 20 mA) |
 | Pad ring order on every edge against the specification's pad order | `make pad-list` | `make pad-list-fails` (two south pads swapped) |
 | Scan chains traced in the final database against the stitching stage's record | `make scan-order` | `make scan-order-fails` (a flop of chain 7 moved in the record) |
 
