@@ -95,10 +95,12 @@ What this leaves open
 ---------------------
 
 One join per terminal puts a cell's whole current at one point of the rail,
-where the cell in fact draws it over its width. That concentrates the current
-and is the safer side for the rail, but no solve with the cells' internal
-contacts was made. The check still takes the IR run's powers, which come from
-sign-off's power analysis of the workload; it has no power of its own. The
-scratch solve and the rail profile above were made outside the flow and are
-not repeated by any target. The flow's own run of the new check is in run
-release-2.
+where the cell in fact draws it over its width. A scratch solve that spreads
+each cell's current evenly over the rail nodes under its pin, with no joins,
+gave 0.439 and 0.256 for the VDD Metal1 pins and wires and 0.240 and 0.218 for
+VSS, at or below the one-join figures, so one join is the safer side. No solve
+with the cells' internal contacts was made. The check still takes the IR run's
+powers, which come from sign-off's power analysis of the workload; it has no
+power of its own. The scratch solves and the rail profile above were made
+outside the flow and are not repeated by any target. The flow's own run of the
+new check is in run release-2.
