@@ -415,7 +415,22 @@ views: gds
 	@echo "views: reading every view back"
 	@(printf "VIEW=%s\n" abstract netlist power; printf "VIEW=constraints MODE=%s\n" $(HANDOFF_MODES)) \
 	  | $(SESSIONS) scripts/read_views.tcl $(LOGS)/views_read "^read back"
+	@echo "views: reading the timing models with Yosys and the abstract and GDS with KLayout"
+	@$(PYTHON_EXE) scripts/read_views_outside.py $(VIEWS)
 	@ls -l $(VIEWS)
+
+# Read-back by Yosys and KLayout, shown failing on a timing model that names
+# another cell
+.PHONY: views-outside-fails
+views-outside-fails:
+	@tests/cases/views_renamed_cell.sh $(VIEWS) build/views_renamed_cell
+	@if $(PYTHON_EXE) scripts/read_views_outside.py build/views_renamed_cell | tee build/views_renamed_cell/run.log; then \
+	  echo "views-outside-fails: the read-back passed a timing model of another cell"; exit 1; \
+	elif ! grep -q "^FAIL: yosys found no cell rotator in .*rotator_slow.lib" build/views_renamed_cell/run.log; then \
+	  echo "views-outside-fails: the read-back failed, but not on the renamed cell"; exit 1; \
+	else \
+	  echo "views-outside-fails: the read-back failed on the renamed cell as expected"; \
+	fi
 
 # Pad list and bond plan, checked against the specification's pad order
 PAD_LIST = $(OPENROAD_HANDOFF) scripts/pad_list.tcl
