@@ -306,9 +306,9 @@ netlist with supply pins is read against the LEF views alone, without Liberty.
      - release-1
 
 These views belong to release 1.0, which sign-off passed in run release-1.
-One own check stays open, the DC current density of the Metal1 rail under the
-read-data pins of ``u_edge_h0_m0``, and ``signoff/pending`` and the README list
-it.
+Run release-2 built the same layout again from a clean checkout, passed
+sign-off and every own check, and wrote the same views, which OpenROAD, Yosys
+and KLayout each read back (``make views``).
 
 The netlist without supply pins leaves out the corner cells, I/O fillers, bond
 pads and fill cells, which have no logic, and keeps the antenna diodes, which

@@ -357,8 +357,17 @@ global-route estimate after placement. DRC is not run before routing.
      - 0
      - DRC and LVS clean
      - 1.113
+   * - release-2
+     - 74ae939
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS and every own check passed; layout identical to release-1's
+     - 0.246 at registers and macros, 0.816 at the output bus
+     - 0.0
+     - 0.148 / 0.055 at registers and macros; output bus 0.098 / 1.511
+     - 0
+     - DRC and LVS clean
+     - 1.113
 
-Records: `synth-1 <synth-1.rst>`_, `cts-4 <cts-4.rst>`_, `cts-5 <cts-5.rst>`_, `grt-4 <grt-4.rst>`_, `grt-5 <grt-5.rst>`_, `eco-5 <eco-5.rst>`_, `eco-6 <eco-6.rst>`_, `signoff-5 <signoff-5.rst>`_, `eco-7 <eco-7.rst>`_, `release-1 <release-1.rst>`_, `supply-1 <supply-1.rst>`_, `place-1 <place-1.rst>`_,
+Records: `synth-1 <synth-1.rst>`_, `cts-4 <cts-4.rst>`_, `cts-5 <cts-5.rst>`_, `grt-4 <grt-4.rst>`_, `grt-5 <grt-5.rst>`_, `eco-5 <eco-5.rst>`_, `eco-6 <eco-6.rst>`_, `signoff-5 <signoff-5.rst>`_, `eco-7 <eco-7.rst>`_, `release-1 <release-1.rst>`_, `supply-1 <supply-1.rst>`_, `release-2 <release-2.rst>`_, `place-1 <place-1.rst>`_,
 `place-2 <place-2.rst>`_, `stitch-1 <stitch-1.rst>`_, `cts-1 <cts-1.rst>`_, `cts-2 <cts-2.rst>`_,
 `cts-3 <cts-3.rst>`_, `grt-1 <grt-1.rst>`_, `grt-2 <grt-2.rst>`_,
 `grt-3 <grt-3.rst>`_, `route-1 <route-1.rst>`_, `route-2 <route-2.rst>`_,

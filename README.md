@@ -11,31 +11,35 @@ logic between them.
 
 ## Status
 
-This is release 1.0, commit 4acdaff, tagged `v1.0`. The commits after it add
-the run records, the documents and the open item below and correct the output
-bus line of the timing reports. They change no RTL, constraint or flow stage.
-The RTL is frozen at
-commit 0f1ccf7, and after freeze an RTL change needs a reason from a report, a
-review finding or a failing test.
+This is release 1.0, commit 4acdaff, tagged `v1.0`. The commits after it
+change the DC current density check, add the hand-off views' read-back outside
+OpenROAD, correct the output bus line of the timing reports, and add the run
+records and documents. They change no RTL, constraint or flow stage. The RTL
+is frozen at commit 0f1ccf7, and after freeze an RTL change needs a reason from
+a report, a review finding or a failing test.
 
-One `make signoff` from a clean checkout of commit 4acdaff and an empty build
-folder built the chip from the RTL to a GDS with seal ring and fill and ran
-sign-off on it in 2 hours 59 minutes (run release-1). The verdict is SIGNOFF
-PASS, with 29 classes passed and none failed or open:
+One `make signoff` from a clean checkout of commit 74ae939 and an empty build
+folder built the chip from the RTL to a GDS with seal ring and fill, ran
+sign-off on it and then every own check, in 2 hours 48 minutes (run
+release-2). The verdict is SIGNOFF PASS, with 29 classes passed and none
+failed or open, and every own check and its failing case passed:
 
 ```
 SIGNOFF PASS rotator: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 ```
 
-Every own check and its failing case passed, except the DC current density
-check. It finds three Metal1 segments of the supply grid at up to 1.076 mA/µm
-against 1 mA/µm, in the rail under the read-data pins of edge macro
-`u_edge_h0_m0`, where the capture registers stand packed. That miss stays open
-in `signoff/pending` until the grid or the placement there changes. Sign-off
-itself has no current density item. The static drop is 0.98% on VDD and 0.94%
-on VSS. The kit's antenna deck, run once without its credit for diodes that
-only a higher metal joins, finds one net at a ratio of 200.34 against 200
-(run release-1), which the deck with its credit and sign-off pass.
+The layout of run release-2 is identical to that of release 1.0 (run
+release-1), and so are its stage reports and sign-off figures. In release-1 the
+DC current density check had found the Metal1 rail under the read-data pins of
+`u_edge_h0_m0` at 1.076 times its limit. Run supply-1 traced that figure to
+the drop solver, which joins each cell's supply terminal to every rail node
+under its pin and so shorts the rail under wide cells. The check now solves
+each supply network again with one join per cell terminal, and it reads 0.44 of
+the limit on that rail. Sign-off itself has no current density item. The
+static drop is 0.98% on VDD and 0.94% on VSS. The kit's antenna deck, run once
+without its credit for diodes that only a higher metal joins, finds one net at
+a ratio of 200.34 against 200 (run release-1), which the deck with its credit
+and sign-off pass.
 
 The one RTL change after freeze forwards `ob_clk` inverted through a delay
 chain, so that half a period of `ob_clk_src` carries the output bus window
@@ -59,7 +63,8 @@ The die outline, from the south pad row and 53% starting utilization, is
 Figures come from run release-1 (commit 4acdaff, flow stages from the clean
 checkout), from route-4 and route-5 for synthesis and utilization, and from
 bench-5 for the testbench, whose figures sign-off's bench class confirmed in
-release-1.
+release-1. Run release-2 (commit 74ae939) repeated every release-1 figure and
+gave the current density figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -82,7 +87,7 @@ release-1.
 | LVS | clean | pass, 26 of 26 items | release-1 |
 | Supply connection of every cell | every supply pin on its net | pass | release-1 |
 | Static IR drop | 3% of the supply on each rail | 0.98% on VDD, 0.94% on VSS | release-1 |
-| DC current density, grid and pad connections | technology LEF limits | 3 Metal1 segments at cell pins over the limit, at most 1.076 times it; Metal1 rails up to 0.85 times; every other layer, via and feed point at most 0.23 times | release-1, open |
+| DC current density, grid and pad connections | technology LEF limits | Metal1 at 0.44 of the limit at cell pins and 0.26 on rails; every other layer, via and feed point at most 0.23 of its limit | release-2 |
 
 ### Size by unit
 
@@ -138,9 +143,9 @@ You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Y
 Every stage keeps its database in `build/rotator/` and runs again only when the
 contents of its inputs change. The stages after placement run on eight threads,
 a count fixed so that runs repeat. From a clean folder, `make gds` takes about
-two hours, most of it in the global-route repair, the detailed route, the two
-ECO rounds and the two fills, and `make signoff` another 51 minutes of
-sign-off and 5 minutes of own checks (run release-1).
+1 hour 50 minutes, most of it in the global-route repair, the detailed route,
+the two ECO rounds and the two fills, and `make signoff` another 49 minutes of
+sign-off and 9 minutes of own checks (run release-2).
 
 ### Own checks
 
