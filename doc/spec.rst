@@ -726,8 +726,11 @@ Metal5 strap inside that band. Signals route on Metal1 to Metal5.
 
 The core is fed only from the eight core supply pairs. Static drop must stay
 within 3% of the supply on each rail, and the straps, vias and pad connections
-must stay within the DC current limits of the technology LEF. The chip is one
-level, so the whole 3% belongs to it.
+must stay within the DC current limits of the technology LEF, Metal1 rails
+included. The chip is one level, so the whole 3% belongs to it. The current
+limits are judged on the drop solver's network with one join for each cell's
+supply terminal, since the solver's own joins to every rail node under a pin
+short the rail under wide cells (run supply-1).
 
 
 Timing budgets
