@@ -468,8 +468,8 @@ enable-duty-fails:
 # models, with the clock gate checks bound in, and runs once. The failing
 # cases build the register port bench on a register bank whose IRQ_ENABLE
 # resets to the wrong value and on a clock gate whose test enable is tied low,
-# and the BIST bench on an edge buffer wrapper whose capture gate ignores BIST
-# reads.
+# the BIST bench on an edge buffer wrapper whose capture gate ignores BIST
+# reads, and the free list bench on a free list whose pushes write no link.
 UNIT_BENCH = tb/unit/run_benches --threads 4
 .PHONY: unit-bench unit-bench-fails
 
@@ -501,6 +501,14 @@ unit-bench-fails:
 	  echo "unit-bench-fails: the BIST bench failed, but not on a capture register"; exit 1; \
 	else \
 	  echo "unit-bench-fails: the BIST bench failed on a capture register as expected"; \
+	fi
+	@if $(UNIT_BENCH) --work build/unit_bench_free_list --change rtl/free_list.sv \
+	    tests/cases/unit_bench_free_list_push_without_write.sed free_list; then \
+	  echo "unit-bench-fails: the benches passed a free list whose pushes write no link"; exit 1; \
+	elif ! grep -q -E "^ERROR band [0-9]+: free list holds [0-9]+ of 1024 blocks" build/unit_bench_free_list/free_list.run.log; then \
+	  echo "unit-bench-fails: the free list bench failed, but not on a lost block"; exit 1; \
+	else \
+	  echo "unit-bench-fails: the free list bench failed on lost blocks as expected"; \
 	fi
 
 # Hand-off views, pad list, scan order and timing reports
