@@ -142,7 +142,7 @@ You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Y
 | `make signoff-early` | Runs sign-off's early checks on the placed design |
 | `signoff run signoff/rotator_extra.toml --only drc --out DIR` | Runs sign-off's DRC with the kit's extra rules, from a configuration with the same limits; about 2 hours 20 minutes on eight cores, so run it alone (run drc-extra-1) |
 | `make signoff` | Builds the GDS, runs `signoff run signoff/rotator.toml --record` alone, then every own check below with its failing case; fails unless the verdict is SIGNOFF PASS and every check passes |
-| `make unit-bench` | Builds and runs the five unit testbenches in `tb/unit/` |
+| `make unit-bench` | Builds and runs the six unit testbenches in `tb/unit/` |
 | `make power-groups` | Sums sign-off's instance powers by cell group, clock tree role, flop unit and register group (`SIGNOFF_DIR=...` reads another sign-off run) |
 | `make enable-duty` | Runs the testbench's workload with counters bound into every clock gate and prints, for each group of gates, the share of cycles in which their enable is true; `make enable-duty-fails` shows it failing on a test that the bench does not have and on a gate that belongs to no group |
 | `make ci` | What CI runs: the bench, mutants and coverage, the unit benches, placement and stitching, the spare stage's failing case, early sign-off, and the floorplan and scan checks with their failing cases |
@@ -167,7 +167,7 @@ from `tests/cases/`.
 | Scan chains: count, ports, balance within 5%, ends, every flop on one chain | `make check-scan` | `make check-scan-fails` (an unbalanced chain, a chain ending on a synchronizer) |
 | Scan shift through every chain of the final netlist | `make scan-sim` | the same target, on a broken chain and on a clock gate tied closed in shift |
 | No control output unknown after reset, four-state Icarus simulation of the final netlist | `make four-state-sim` | `make four-state-sim-fails` (an undriven `ob_valid` flop) |
-| Unit testbenches in `tb/unit/`, with a check bound into each that every clock gate passes an edge exactly when its enable or `scan_en` was high and that gated registers equal copies written without gates | `make unit-bench` | `make unit-bench-fails` (a register bank whose `IRQ_ENABLE` resets to 0x0007, a gate cell whose test enable is tied low, an edge buffer capture gate that ignores BIST reads) |
+| Unit testbenches in `tb/unit/`, with a check bound into each that every clock gate passes an edge exactly when its enable or `scan_en` was high and that gated registers equal copies written without gates | `make unit-bench` | `make unit-bench-fails` (a register bank whose `IRQ_ENABLE` resets to 0x0007, a gate cell whose test enable is tied low, an edge buffer capture gate that ignores BIST reads, a free list whose stack pushes write no link) |
 | Signal wires on Metal1 to Metal5 only, and pins above Metal5 only on bond pads; the specification's limits leave the signal layers to this check, since every signal port is a bond pad on TopMetal2 | `make check-routing-layers` | `make check-routing-layers-fails` (signal wires moved to TopMetal1) |
 | DC current density of the supply grid, vias, pins and pad feed points against the technology LEF, on each supply network written with the IR check's settings and solved again with one join per cell supply terminal | `make check-current-density` | `make check-current-density-fails` (one Metal5 segment at 1 A, one cell drawing 20 mA) |
 | Hand-off views read outside OpenROAD: the timing models by Yosys, the abstract and GDS by KLayout, with ports and outline compared | `make views` | `make views-outside-fails` (a slow timing model whose cell is renamed) |
@@ -179,8 +179,11 @@ The README's test command is `make ci`.
 
 The benches in `tb/unit/` test single units. `make unit-bench` builds each
 with Verilator on the kit's cell and SRAM models, runs it once and fails when
-any bench fails. All five pass, and the target takes about two minutes from
-a clean folder, so CI runs it. Sign-off does not run them.
+any bench fails. All six pass, and the target takes about two and a half
+minutes from a clean folder with two build threads, so CI runs it. Sign-off
+does not run them. The free list bench checks, at the end of every band, that
+all 1,024 blocks of the sorted half are back in the free list, each once, with
+sort starts, loads and core resets in the cycles around the end.
 
 The `signoff` command is a tool this project needs. It is installed on the build machine, is not part of this repository, and judges what the flow builds.
 
