@@ -864,3 +864,85 @@ testbenches were made on a copy outside the repository. The benches' own
 comparisons with ungated copies cover only the active list among the 29 new
 groups, so a later change to another of their enables would not be caught by
 them.
+
+The free list's link writes at the end of a sort were then worked through
+cycle by cycle, because a half port takes requests of the sort side only
+while its half sorts, and a write still on its way when the half is released
+would be dropped. The free list, the merge pass, both chain readers, the half
+control and the half ports were followed through a band's end, a sort start
+and a load in the cycle after it, and a core reset in each of those cycles.
+No block or link is lost, written twice or written late. The Band rotator
+specification, section Merge pass, requires the readers to free every block
+that they have read, so when the sweep takes a band's end item all 1,024
+blocks of the half must be in the free list.
+
+.. list-table:: The last returned block of a band, from the column reader's last word request in cycle c
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - What happens
+   * - c
+     - The column reader is granted the last word of the band's last block.
+   * - c + 1
+     - The reader returns the block. The merge pass has taken no block from
+       the ready buffer since the link-up of the last bucket began, at least
+       64 cycles earlier, so the buffer is full and the block is pushed onto
+       its stack. Had the buffer room, the block would go into it with no
+       link write. No stack is locked, because a stack is locked only in the
+       three cycles after it is popped, and it is popped only when the ready
+       buffer has room. No other unit asks for the link port, so the push is
+       granted at once. The reader can request the end token in this cycle
+       at the earliest.
+   * - c + 2
+     - The half port drives the link write, and the macro takes it at the
+       end of the cycle.
+   * - c + 6
+     - The end token has passed the reader's three read stages, its word
+       buffer and its output register, so the sweep takes the end item in
+       this cycle at the earliest. The half leaves the sort side at the end
+       of the cycle.
+   * - c + 7
+     - No half port takes requests of the sort side. The free list asks for
+       nothing, since both readers are done and its ready buffer is full. A
+       sort start in this cycle empties the ready buffer and the stacks,
+       drops any link read still in flight and sets the unused range again
+       from the load's block count. A load that starts in this cycle in the
+       half just released writes its first link words several cycles later,
+       to blocks that the bucket pass hands out itself.
+
+Every free list write of a band therefore reaches the macro at least four
+cycles before its half is released. A request granted after the release
+would be dropped, and a dropped stack read would leave a stale word in the
+stacks, but the free list has none to make then, and none of its state
+survives into the next band. A sort start rebuilds it, and the merge takes no
+block before that, so a block lost at a band's end could not shrink a later
+band's free list. A core reset clears the half ports' request flops at once,
+so a link write registered in the cycle before it is not made, and it clears
+the free list's counts, pointers, stack flags and locks. The reset abandons
+the band (Band rotator interface, section Resets), and the next sort start
+rebuilds the free list, so a later band is not affected.
+
+The free list unit bench (``free_list`` in ``make unit-bench``) drives these
+cases on the memory system. It runs bands that end with their last block
+pushed through a link write, bands whose successor starts its sort in the cycle
+after their end, bands whose successor loads into the half just released,
+bands with stalls on the item stream, and a core reset in each cycle from
+three cycles before a band's last free list write to three cycles after its
+end, each followed by a band on the same memory. At every band end it counts
+the blocks in the ready buffer, the unused range and the four stacks as
+threaded through the link RAM, and it fails unless all 1,024 are there, each
+once. It also checks every band's records in stable column order. Each run
+prints its counts, and all pass: 53 band ends counted, 54 ends on a pushed
+block with the last free list write at least five cycles before the end, 18
+sort starts in the cycle after an end, 7 loads into the half just released,
+and no free list request granted while no half sorted. On a free list whose
+pushes write no link (``make unit-bench-fails``) it fails at the first band,
+with 994 of the 1,024 blocks found.
+
+No fix is needed. The margin rests on the end token's path through the column
+reader, so a change that shortens that path, or lets the sweep take the end
+item sooner, must keep the half on the sort side until the free list's last
+write has passed the half port. The half control would then have to hold the
+sort side until neither reader holds a block to return and the free list has
+no request in flight.
