@@ -9,12 +9,25 @@ package clock_gate_checks;
   int     groups = 0;
   longint group_checks = 0;
   longint group_holds = 0;
+  int     capture_clocks = 0;
+  longint capture_edges = 0;
   int     errors = 0;
+  int     capture_errors = 0;
 
   // Print one failure, and only the first few of them
   function automatic void fail(string message);
     errors++;
     if (errors <= 10) begin
+      $display("ERROR %s", message);
+    end
+  endfunction
+
+  // Print one capture clock failure, from a count of its own
+  // A capture check fails in every cycle of a faulty wrapper, so with one
+  // count it would hide the first failures of the other checks.
+  function automatic void capture_fail(string message);
+    capture_errors++;
+    if (capture_errors <= 10) begin
       $display("ERROR %s", message);
     end
   endfunction
@@ -27,13 +40,20 @@ package clock_gate_checks;
              edges_passed, edges_held, scan_opened);
     $display("%s: %0d gated register groups compared with ungated copies in %0d cycles, %0d of them holding",
              bench, groups, group_checks, group_holds);
-    failures = errors;
+    if (capture_clocks != 0) begin
+      $display("%s: %0d capture clocks passed %0d edges, each after a read at their macro's pins", bench,
+               capture_clocks, capture_edges);
+    end
+    failures = errors + capture_errors;
     if (scan_opened != gates) begin
       $display("ERROR %0d of %0d clock gates were never opened by scan_en", gates - scan_opened, gates);
       failures++;
     end
     if (errors > 10) begin
       $display("ERROR %0d clock gate failures in all", errors);
+    end
+    if (capture_errors > 10) begin
+      $display("ERROR %0d capture clock failures in all", capture_errors);
     end
     return failures;
   endfunction
@@ -170,6 +190,56 @@ module capture_check #(
 
 endmodule
 
+// Capture clock against the macro's read pins
+// A capture register must be clocked in the cycle after each read of its
+// macro, as the macro's own pins show it, and in no other cycle unless scan_en
+// was high. A read is an access with the read enable high on the port that
+// BIST_EN selects, a write-through included. The wrapper's read flag is not
+// consulted, so that a fault in the flag shows here.
+module capture_clock_check (
+  input logic clock,
+  input logic scan_en,
+  input logic macro_read,
+  input logic gated_clock
+);
+  import clock_gate_checks::*;
+
+  logic read_before = 1'b0;
+  logic open_at_edge = 1'b0;
+  bit   primed = 1'b0;
+  bit   armed = 1'b0;
+  int   gated_edges = 0;
+
+  initial begin
+    capture_clocks++;
+  end
+
+  always @(posedge gated_clock) begin
+    gated_edges++;
+  end
+
+  always @(posedge clock) begin
+    open_at_edge <= read_before | scan_en;
+    read_before <= macro_read;
+    primed <= 1'b1;
+    armed <= primed;
+  end
+
+  always @(negedge clock) begin
+    if (armed) begin
+      if (!open_at_edge && gated_edges != 0) begin
+        capture_fail($sformatf("%m: capture clock edge at %0t without a read at the macro pins", $time));
+      end else if (open_at_edge && gated_edges != 1) begin
+        capture_fail($sformatf("%m: %0d capture clock edges at %0t after a read at the macro pins", gated_edges, $time));
+      end else if (open_at_edge) begin
+        capture_edges++;
+      end
+    end
+    gated_edges = 0;
+  end
+
+endmodule
+
 // Copy of the merge pass's column tails, written without clock gates
 module merge_column_check (
   input logic       clock,
@@ -225,6 +295,48 @@ module merge_column_check (
       if (column_fill[c] !== fill_copy[c] || column_head[c] !== head_copy[c] || column_tail[c] !== tail_copy[c]) begin
         fail($sformatf("%m: column %0d holds fill %0d head %0d tail %0d, expected %0d %0d %0d", c, column_fill[c],
                        column_head[c], column_tail[c], fill_copy[c], head_copy[c], tail_copy[c]));
+      end
+    end
+  end
+
+endmodule
+
+// Copy of the free list's ready words, written without clock gates
+// Each word's gate opens on room in the list, whereas the word must change
+// only at a push into it.
+module ready_list_check #(
+  parameter int DEPTH = 8
+) (
+  input logic                     clock,
+  input logic                     push,
+  input logic [$clog2(DEPTH)-1:0] write_pointer,
+  input logic [9:0]               block,
+  input logic [9:0]               words [DEPTH]
+);
+  import clock_gate_checks::*;
+
+  logic [9:0] copy [DEPTH];
+
+  initial begin
+    groups++;
+    copy = words;
+  end
+
+  always @(posedge clock) begin
+    if (push) begin
+      copy[write_pointer] <= block;
+    end
+  end
+
+  // Compare every word
+  always @(negedge clock) begin
+    group_checks++;
+    if (!push) begin
+      group_holds++;
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      if (words[i] !== copy[i]) begin
+        fail($sformatf("%m: ready word %0d holds block %0d, expected %0d", i, words[i], copy[i]));
       end
     end
   end
@@ -372,7 +484,43 @@ bind bucket_sram capture_check #(.WIDTH(32)) u_capture_b_check (
   .captured(captured_b_data)
 );
 
+bind edge_sram capture_clock_check u_capture_clock_check (
+  .clock(clock),
+  .scan_en(scan_en),
+  .macro_read(u_macro.A_BIST_EN ? u_macro.A_BIST_MEN & u_macro.A_BIST_REN : u_macro.A_MEN & u_macro.A_REN),
+  .gated_clock(capture_clock)
+);
+
+bind link_sram capture_clock_check u_capture_clock_check (
+  .clock(clock),
+  .scan_en(scan_en),
+  .macro_read(u_macro.A_BIST_EN ? u_macro.A_BIST_MEN & u_macro.A_BIST_REN : u_macro.A_MEN & u_macro.A_REN),
+  .gated_clock(capture_clock)
+);
+
+bind bucket_sram capture_clock_check u_capture_a_clock_check (
+  .clock(clock),
+  .scan_en(scan_en),
+  .macro_read(u_macro.A_BIST_EN ? u_macro.A_BIST_MEN & u_macro.A_BIST_REN : u_macro.A_MEN & u_macro.A_REN),
+  .gated_clock(capture_a_clock)
+);
+
+bind bucket_sram capture_clock_check u_capture_b_clock_check (
+  .clock(clock),
+  .scan_en(scan_en),
+  .macro_read(u_macro.B_BIST_EN ? u_macro.B_BIST_MEN & u_macro.B_BIST_REN : u_macro.B_MEN & u_macro.B_REN),
+  .gated_clock(capture_b_clock)
+);
+
 bind merge_pass merge_column_check u_column_check (.*);
+
+bind free_list ready_list_check #(.DEPTH(READY_DEPTH)) u_ready_check (
+  .clock(clock),
+  .push(ready_push),
+  .write_pointer(ready_write),
+  .block(ready_in),
+  .words(ready_block)
+);
 
 bind active_list active_list_check u_list_check (.*);
 
