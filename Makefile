@@ -468,8 +468,9 @@ enable-duty-fails:
 # models, with the clock gate checks bound in, and runs once. The failing
 # cases build the register port bench on a register bank whose IRQ_ENABLE
 # resets to the wrong value and on a clock gate whose test enable is tied low,
-# and the BIST bench on an edge buffer wrapper whose capture gate ignores BIST
-# reads.
+# the BIST bench on an edge buffer wrapper whose capture gate ignores BIST
+# reads, and the memory system bench on three mutants of sign-off's draw that
+# its bench does not catch (26, 28 and 29).
 UNIT_BENCH = tb/unit/run_benches --threads 4
 .PHONY: unit-bench unit-bench-fails
 
@@ -501,6 +502,33 @@ unit-bench-fails:
 	  echo "unit-bench-fails: the BIST bench failed, but not on a capture register"; exit 1; \
 	else \
 	  echo "unit-bench-fails: the BIST bench failed on a capture register as expected"; \
+	fi
+	@if $(UNIT_BENCH) --work build/unit_bench_mutant_26 --change rtl/link_sram.sv \
+	    tests/cases/unit_bench_mutant_26.sed memory_system; then \
+	  echo "unit-bench-fails: the benches passed a link capture gate that BIST writes open (mutant 26)"; exit 1; \
+	elif ! grep -q "^ERROR .*u_link_h0.u_capture_clock_check: capture clock edge .* without a read" \
+	    build/unit_bench_mutant_26/memory_system.run.log; then \
+	  echo "unit-bench-fails: the memory system bench failed, but not on the capture clock of half 0's links"; exit 1; \
+	else \
+	  echo "unit-bench-fails: the memory system bench failed on the capture clock of half 0's links as expected"; \
+	fi
+	@if $(UNIT_BENCH) --work build/unit_bench_mutant_28 --change rtl/clock_gate.sv \
+	    tests/cases/unit_bench_mutant_28.sed memory_system; then \
+	  echo "unit-bench-fails: the benches passed an edge capture gate held open (mutant 28)"; exit 1; \
+	elif ! grep -q "^ERROR .*u_edge_h1_m2.u_capture_clock_check: capture clock edge .* without a read" \
+	    build/unit_bench_mutant_28/memory_system.run.log; then \
+	  echo "unit-bench-fails: the memory system bench failed, but not on the capture clock of edge macro 2 of half 1"; exit 1; \
+	else \
+	  echo "unit-bench-fails: the memory system bench failed on the capture clock of edge macro 2 of half 1 as expected"; \
+	fi
+	@if $(UNIT_BENCH) --work build/unit_bench_mutant_29 --change rtl/free_list.sv \
+	    tests/cases/unit_bench_mutant_29.sed memory_system; then \
+	  echo "unit-bench-fails: the benches passed a ready word that loads without a push (mutant 29)"; exit 1; \
+	elif ! grep -q "^ERROR .*u_free_list.u_ready_check.*: ready word 14 holds block" \
+	    build/unit_bench_mutant_29/memory_system.run.log; then \
+	  echo "unit-bench-fails: the memory system bench failed, but not on ready word 14"; exit 1; \
+	else \
+	  echo "unit-bench-fails: the memory system bench failed on ready word 14 as expected"; \
 	fi
 
 # Hand-off views, pad list, scan order and timing reports
