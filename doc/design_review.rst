@@ -727,30 +727,38 @@ The other items of the plan hold as follows.
        the draws stood at 28 of 30 (93.3%) and 19 of 20 (95%).
      - Sign-off's mutants class, and its rtl class on the final netlist
      - Fixed in the RTL, where each gated word is a register of its own.
-       The mutants and rtl classes pass in run release-3, with survivors 26
-       and 28 (finding G2) left.
+       The mutants and rtl classes pass in run release-3, with survivors 26,
+       28 and 29 of the first draw and 105 of the control draw (finding G2)
+       left.
    * - G2
      - minor
-     - Enable mutants survive that no legal test can catch and sign-off cannot
-       clear. Mutant 28 holds the ``GATE`` pin of an edge capture gate at 1, and
-       mutant 26 holds the BIST read term of a link RAM's read flag at 1. The
-       capture register then loads in every cycle, as in release 1.0, and
-       nothing reads it outside the cycle after a read, but it has no load
-       condition of its own, so sign-off's model cannot show that the change
-       dies. Mutant 98 of the packed copy's draw holds the input FIFO's own
-       write condition at 1, so a word that arrives while the FIFO is full
-       overwrites the oldest word. The gate opens on the request, not on the
-       accepted write, and the interface forbids a word sent without credit.
-     - Give each capture register its read flag as its own load condition, so
-       that a mutant at the gate pin dies in sign-off's model, and open each
-       FIFO word's gate on the accepted write (the full flag comes from flops),
-       which also keeps the output FIFO's gates shut while it is full. A mutant
-       inside a read flag's own logic, like 26, still changes nothing that a
-       test can see, and must stand as a listed survivor with this reason.
-       Both changes keep what every register holds in each case that the
-       interface allows.
-     - Sign-off's mutants class
-     - Open, 26 and 28 survive in both draws
+     - Four mutants survive sign-off's draw in run release-3, because its bench
+       sees neither a capture register clocked without a read nor an empty
+       register loaded. Mutant 28 holds the ``GATE`` pin of the capture gate of
+       edge macro 2 of half 1 at 1, so the gate passes every edge. Mutant 26
+       holds the BIST read term of the read flag of half 0's block links at 1,
+       so every BIST write to that macro opens its capture gate in the next
+       cycle. The macro's outputs hold without a read, so in both the capture
+       register loads its own value again and only its gated clock shows the
+       change. Mutant 29 loads ready word 14 of the free list at every edge of
+       its gate, which opens on room in the list and not on a push. The word is
+       empty then, and the next push writes it before a pop can take it, so the
+       records are unchanged but the register is not. Mutant 105 of the control
+       draw loads the parity fill's marked rows at every edge of their gate,
+       whose enable is the removed condition itself.
+     - No change to the design or the draw. The unit benches check that every
+       capture register is clocked exactly in the cycle after a read at its
+       macro's own pins, or with ``scan_en``, without looking at the read flag,
+       and compare the free list's ready words with a copy written only at
+       pushes. Mutant 105 is equivalent in the design as built, as the
+       paragraphs below the table show, and gets no failing case. Sign-off's
+       draw still counts all four as survivors, because sign-off runs only the
+       locked bench.
+     - ``make unit-bench``, and ``make unit-bench-fails`` with mutants 26, 28
+       and 29 applied to copies of the RTL
+     - The memory system bench fails on 26, 28 and 29 and passes on the RTL.
+       105 stands as equivalent. Sign-off's draws stand at 27 of 30 and 19 of
+       20 in run release-3
    * - G3
      - minor
      - The specification (section Power) tightens the power goal to 67.2 mW,
@@ -864,3 +872,46 @@ testbenches were made on a copy outside the repository. The benches' own
 comparisons with ungated copies cover only the active list among the 29 new
 groups, so a later change to another of their enables would not be caught by
 them.
+
+The four survivors of run release-3 (finding G2) were worked cycle by cycle in
+the design as built, with their clock gates in place, through reset, the BIST
+and scan.
+
+Mutants 28 and 26 show with inputs that the interface allows. Mutant 28 clocks
+the capture register of edge macro 2 of half 1 in every cycle without a read of
+that macro, from the first cycle after reset. Mutant 26 clocks the capture
+register of half 0's block links in the cycle after each BIST write to that
+macro, so every ``BIST_START`` shows it. The unit benches bind a check into
+every macro wrapper that counts the capture gate's edges against the reads at
+the macro's own pins, and the memory system bench fails on both. The gate check
+that the benches had before fails on mutant 28 as well, because the gate's edges
+no longer follow its wrapper's enable. Mutant 26 changes that enable itself, and
+passed it.
+
+Mutant 29 shows at a register. The gates of the free list's ready words open on
+room in the list, because a push waits for the link RAM's grant, and the load
+condition inside keeps each word until its push. Without that condition, word
+14 takes ``ready_in`` whenever the write pointer stands at it with room and no
+push, for example while a read of a stack waits for its grant. The memory system
+bench's copy of the ready words, written only at pushes, fails on this in its
+wide random bands.
+
+Mutant 105 is equivalent. ``u_mark_gate`` takes ``mark`` as its enable, and the
+mutant removes the same ``mark`` as the load condition of ``marked_toggle``. In
+a functional cycle the gate's latch holds the value that ``mark`` had in the low
+phase before the rising edge, and the load condition sees that value at the same
+edge, so the register loads at every gated edge with or without the condition.
+During a reset ``working`` is cleared, so ``mark`` is low and the gate stays
+closed. The BIST does not use the parity fill, whose gate and register follow
+``mark`` while it runs as in any other cycle. Only ``scan_en`` opens the gate
+while ``mark`` is low, and then every flop of the netlist takes its scan input,
+so the load condition is not used. In the capture cycles of test mode
+``scan_en`` is low and the gate follows ``mark`` again, and in normal operation
+the interface holds ``scan_en`` low. Sign-off's proof did not decide the mutant
+in run release-3, so its draw counts it as a survivor.
+
+The earlier fix of this finding, a load condition of its own for each capture
+register, was not made, because the design is not changed to remove a mutant.
+Mutant 98 of the draw on the packed copy, which held the input FIFO's own write
+condition at 1, is not in the release draw. It changes a word only when a word
+arrives while the FIFO is full, which the interface forbids.
