@@ -244,7 +244,7 @@ design's function:
 Every other class passed, among them power (45.06 mW), ir, grid, lvs (26 of
 26), routing, antenna, gatesim (24 of 24), equiv, rtl, crossings, structure,
 slack (60 of 60), electrical, corners, bench (18 of 18), coverage and mutants
-(survivors 26 and 28, both capture gate enables held open, as design review
+(27 of 30 and 19 of 20, with survivors 26, 28, 29 and 105, as design review
 finding G2 describes). None of the three fixes has been judged by a routed
 run or by sign-off.
 

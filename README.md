@@ -167,7 +167,7 @@ from `tests/cases/`.
 | Scan chains: count, ports, balance within 5%, ends, every flop on one chain | `make check-scan` | `make check-scan-fails` (an unbalanced chain, a chain ending on a synchronizer) |
 | Scan shift through every chain of the final netlist | `make scan-sim` | the same target, on a broken chain and on a clock gate tied closed in shift |
 | No control output unknown after reset, four-state Icarus simulation of the final netlist | `make four-state-sim` | `make four-state-sim-fails` (an undriven `ob_valid` flop) |
-| Unit testbenches in `tb/unit/`, with a check bound into each that every clock gate passes an edge exactly when its enable or `scan_en` was high and that gated registers equal copies written without gates | `make unit-bench` | `make unit-bench-fails` (a register bank whose `IRQ_ENABLE` resets to 0x0007, a gate cell whose test enable is tied low, an edge buffer capture gate that ignores BIST reads) |
+| Unit testbenches in `tb/unit/`, with a check bound into each that every clock gate passes an edge exactly when its enable or `scan_en` was high, that every capture register is clocked exactly in the cycle after a read at its macro's pins, and that gated registers equal copies written without gates | `make unit-bench` | `make unit-bench-fails` (a register bank whose `IRQ_ENABLE` resets to 0x0007, a gate cell whose test enable is tied low, an edge buffer capture gate that ignores BIST reads, and sign-off's surviving mutants 26, 28 and 29) |
 | Signal wires on Metal1 to Metal5 only, and pins above Metal5 only on bond pads; the specification's limits leave the signal layers to this check, since every signal port is a bond pad on TopMetal2 | `make check-routing-layers` | `make check-routing-layers-fails` (signal wires moved to TopMetal1) |
 | DC current density of the supply grid, vias, pins and pad feed points against the technology LEF, on each supply network written with the IR check's settings and solved again with one join per cell supply terminal | `make check-current-density` | `make check-current-density-fails` (one Metal5 segment at 1 A, one cell drawing 20 mA) |
 | Hand-off views read outside OpenROAD: the timing models by Yosys, the abstract and GDS by KLayout, with ports and outline compared | `make views` | `make views-outside-fails` (a slow timing model whose cell is renamed) |
