@@ -732,9 +732,10 @@ The other items of the plan hold as follows.
        left.
    * - G2
      - minor
-     - Four mutants survive sign-off's draw in run release-3, because its bench
-       sees neither a capture register clocked without a read nor an empty
-       register loaded. Mutant 28 holds the ``GATE`` pin of the capture gate of
+     - Four mutants survive sign-off's draw in run release-3. Three clock a
+       capture register without a read or load an empty register, which its
+       bench cannot see, and the fourth changes nothing in the design as built.
+       Mutant 28 holds the ``GATE`` pin of the capture gate of
        edge macro 2 of half 1 at 1, so the gate passes every edge. Mutant 26
        holds the BIST read term of the read flag of half 0's block links at 1,
        so every BIST write to that macro opens its capture gate in the next
@@ -879,7 +880,7 @@ and scan.
 
 Mutants 28 and 26 show with inputs that the interface allows. Mutant 28 clocks
 the capture register of edge macro 2 of half 1 in every cycle without a read of
-that macro, from the first cycle after reset. Mutant 26 clocks the capture
+that macro, reset included. Mutant 26 clocks the capture
 register of half 0's block links in the cycle after each BIST write to that
 macro, so every ``BIST_START`` shows it. The unit benches bind a check into
 every macro wrapper that counts the capture gate's edges against the reads at
