@@ -253,10 +253,12 @@ lappend regions $region
 # Keep capture registers off the chain ends
 # The capture registers of a memory wrapper are clocked from their macro's own
 # buffer, about 1.1 ns after their domain's mean at the slow corner (run
-# cts-17), and a chain's last flop launches to its scan output port. In run
-# release-3 one at the end of chain 0 missed sign-off's port-register skew in
-# shift mode by 6 ps, so the last capture-free unit of each walk moves to its
-# end.
+# cts-17). A chain's first flop captures from its scan input port and its last
+# flop launches to its scan output port, so both are port registers in shift
+# mode. In run release-3 the one at the end of chain 0 missed sign-off's
+# port-register skew there by 6 ps, and in run release-4 the one at the start
+# of chain 6 by 105 ps. The first capture-free unit of each walk therefore
+# moves to its start and the last one to its end.
 proc behind_capture_gate {inst} {
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
@@ -264,20 +266,26 @@ proc behind_capture_gate {inst} {
   }
   return [string match */u_capture*_gate.* [[[$net getFirstOutput] getInst] getName]]
 }
-proc end_off_capture {order} {
-  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    set unit [lindex $order $index]
-    set capture 0
-    foreach inst [lindex $unit 4] {
-      if {[behind_capture_gate $inst]} {
-        set capture 1
-      }
-    }
-    if {!$capture} {
-      return [concat [lreplace $order $index $index] [list $unit]]
+proc has_capture {unit} {
+  foreach inst [lindex $unit 4] {
+    if {[behind_capture_gate $inst]} {
+      return 1
     }
   }
-  error "every flop of a chain is a capture register"
+  return 0
+}
+proc ends_off_capture {order} {
+  set last [expr {[llength $order] - 1}]
+  for {set index 0} {$index <= $last && [has_capture [lindex $order $index]]} {incr index} {}
+  if {$index > $last} {
+    error "every flop of a chain is a capture register"
+  }
+  set order [concat [list [lindex $order $index]] [lreplace $order $index $index]]
+  for {set index $last} {$index > 0 && [has_capture [lindex $order $index]]} {incr index -1} {}
+  if {$index == 0} {
+    error "a chain has only one unit without capture registers"
+  }
+  return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 }
 
 # Walk each region from its scan input pad
@@ -286,7 +294,7 @@ proc end_off_capture {order} {
 # next to the scan output pads.
 set chains {}
 for {set chain 0} {$chain < $mixed_chain} {incr chain} {
-  set order [end_off_capture [walk [lindex $regions $chain] [pad_point "ib_data\[$chain\]"]]]
+  set order [ends_off_capture [walk [lindex $regions $chain] [pad_point "ib_data\[$chain\]"]]]
   lappend chains [list [list $main_domain $order]]
 }
 set segments {}
