@@ -489,9 +489,9 @@ global-route estimate after placement. DRC is not run before routing.
    * - release-4
      - f2a3c40
      - ``make signoff`` from a clean checkout of release 1.1, SIGNOFF FAIL on clocks (a capture register at a scan chain start); 45.28 mW
-     - 0.542 at registers and macros, 0.978 at the output bus
+     - 0.476 at registers and macros, 0.978 at the output bus
      - 0.0
-     - 0.084 / 0.049 at registers and macros; output bus 0.084 / 1.509
+     - 0.085 / 0.049 at registers and macros; output bus 0.084 / 1.509
      - 0
      - LVS and DRC clean
      - 1.115
