@@ -207,6 +207,26 @@ check-routing-layers-fails: final
 	  echo "check-routing-layers-fails: the check failed on the wires as expected"; \
 	fi
 
+# Final netlist read back by Yosys
+# Sign-off and the own simulations read this netlist. A name that write_verilog
+# leaves unescaped and that begins with a digit stopped all of them in run
+# release-5, after the GDS, so the sign-off target reads it back first.
+READ_NETLIST = scripts/read_netlist
+.PHONY: check-netlist check-netlist-fails
+check-netlist: final
+	@$(READ_NETLIST) $(BUILD_DIR)/final.v
+
+check-netlist-fails: final
+	@mkdir -p build/check_netlist_broken
+	@sed -f tests/cases/netlist_digit_name.sed $(BUILD_DIR)/final.v > build/check_netlist_broken/final.v
+	@if $(READ_NETLIST) build/check_netlist_broken/final.v | tee build/check_netlist_broken/run.log; then \
+	  echo "check-netlist-fails: the check passed a net named with a digit first"; exit 1; \
+	elif ! grep -q "ERROR: syntax error" build/check_netlist_broken/run.log; then \
+	  echo "check-netlist-fails: the check failed, but not on the name"; exit 1; \
+	else \
+	  echo "check-netlist-fails: the check failed on the net named with a digit first as expected"; \
+	fi
+
 # Show the floorplan check failing on a die taller than its derivation
 check-floorplan-outline-fails: place
 	@mkdir -p build/check_floorplan_outline
@@ -380,11 +400,11 @@ layout-picture: gds
 # The sign-off command peaks at about 25 GB, so it runs alone, after the flow.
 # Every check runs even when an earlier one fails, and the target fails when
 # the verdict is not SIGNOFF PASS or any check fails.
-OWN_CHECKS = check-floorplan check-floorplan-fails check-floorplan-outline-fails check-scan check-scan-fails \
+OWN_CHECKS = check-netlist-fails check-floorplan check-floorplan-fails check-floorplan-outline-fails check-scan check-scan-fails \
   scan-sim four-state-sim four-state-sim-fails check-routing-layers check-routing-layers-fails \
   check-current-density check-current-density-fails pad-list pad-list-fails scan-order scan-order-fails
 .PHONY: signoff
-signoff: layout-picture
+signoff: layout-picture check-netlist
 	@status=0; \
 	signoff run signoff/rotator.toml --record 2>&1 | tee build/signoff.log; \
 	if grep -q "^SIGNOFF PASS" build/signoff.log; then \

@@ -49,7 +49,9 @@ foreach inst [$block getInsts] {
 # on the extracted wires therefore gets a delay cell at its pin first, where
 # the slow corner's setup slack leaves room for it. The margin of 0.05 ns also
 # covers the router's detours on nets beside the new cells, which took
-# 0.031 ns from that pin in run eco-7.
+# 0.031 ns from that pin in run eco-7. The new names begin with a letter:
+# write_verilog leaves a top-level name unescaped, and the net
+# 9_eco_hold_net_38 of run release-5 stopped every reader of the netlist.
 set hold_margin 0.05
 set hold_pins [dict create]
 foreach corner $corners {
@@ -75,7 +77,7 @@ foreach name [dict keys $hold_pins] {
     continue
   }
   insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
-    -buffer_name ${output}_hold_$delayed -net_name ${output}_hold_net_$delayed
+    -buffer_name hold_delay_${output}_$delayed -net_name hold_delay_net_${output}_$delayed
   incr delayed
 }
 puts "delay cells at hold endpoints: $delayed of [dict size $hold_pins]"

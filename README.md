@@ -170,6 +170,7 @@ from `tests/cases/`.
 | Unit testbenches in `tb/unit/`, with a check bound into each that every clock gate passes an edge exactly when its enable or `scan_en` was high, that every capture register is clocked exactly in the cycle after a read at its macro's pins, and that gated registers equal copies written without gates | `make unit-bench` | `make unit-bench-fails` (a register bank whose `IRQ_ENABLE` resets to 0x0007, a gate cell whose test enable is tied low, an edge buffer capture gate that ignores BIST reads, a free list whose stack pushes write no link, and sign-off's surviving mutants 26, 28 and 29) |
 | Signal wires on Metal1 to Metal5 only, and pins above Metal5 only on bond pads; the specification's limits leave the signal layers to this check, since every signal port is a bond pad on TopMetal2 | `make check-routing-layers` | `make check-routing-layers-fails` (signal wires moved to TopMetal1) |
 | DC current density of the supply grid, vias, pins and pad feed points against the technology LEF, on each supply network written with the IR check's settings and solved again with one join per cell supply terminal | `make check-current-density` | `make check-current-density-fails` (one Metal5 segment at 1 A, one cell drawing 20 mA) |
+| Final netlist read back by Yosys before sign-off, since a name that begins with a digit stops every netlist reader | `make check-netlist` | `make check-netlist-fails` (a wire renamed to begin with a digit) |
 | Hand-off views read outside OpenROAD: the timing models by Yosys, the abstract and GDS by KLayout, with ports and outline compared | `make views` | `make views-outside-fails` (a slow timing model whose cell is renamed) |
 | Pad ring order on every edge against the specification's pad order | `make pad-list` | `make pad-list-fails` (two south pads swapped) |
 | Scan chains traced in the final database against the stitching stage's record | `make scan-order` | `make scan-order-fails` (a flop of chain 7 moved in the record) |
