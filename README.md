@@ -19,25 +19,25 @@ spare cells, the north supply pads joined to the core ring, and the ECO's
 design repair with the antenna diodes set aside. The Band rotator
 specification, section Power, derives the saving, and the power goal is 55 mW.
 
-Run release-3 built release 1.1 from a clean checkout and an empty build
-folder and signed it off, but it is not one uninterrupted run: it stopped
-twice in the ECO stage on a script error and went on from there after each
-fix. The verdict is SIGNOFF FAIL, with 26 classes passed:
+Three runs have built release 1.1 with `make signoff` from a clean checkout
+and an empty build folder, and none has yet passed sign-off, so release 1.1
+is not signed off and not tagged. Each failure has a fix in the flow that the
+next run has to judge.
+
+| Run | Commit | Verdict | Cause | Fix |
+|---|---|---|---|---|
+| release-3 | f8ca203, continued at c6b2aef | SIGNOFF FAIL on drc, clocks and goals | pad strap jumpers against the grid, a capture register at a scan chain end, one row of die height too many | commits 0998954, 0f335c3 and ec28a67, all passed in release-4 |
+| release-4 | f2a3c40 | SIGNOFF FAIL on clocks alone, 28 classes passed | a capture register at the start of scan chain 6, 1.305 ns from the shift mode's mean clock arrival against 1.2 ns | commit d6141ce, passed in release-5 |
+| release-5 | d6141ce | SIGNOFF FAIL on every class that reads the final netlist | a top-level ECO net named `9_eco_hold_net_38`, which `write_verilog` leaves unescaped | commit 78ba33c, with `make check-netlist` before sign-off |
 
 ```
-SIGNOFF FAIL rotator (not signed off): 26 passed; failed: drc, clocks, goals; not applicable: frozen, rebuilt, levels, faults, record
+SIGNOFF FAIL rotator (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
 ```
 
-Power is 45.06 mW on the workload, against 94.04 mW in release 1.0 and the
-goal of 55 mW. Setup at the slow corner is 0.456 ns and hold at the fast corner
-0.046 ns, and the drop is 0.24% on VDD and 0.25% on VSS. The three failing
-classes come from the release 1.1 work. The new jumpers from the north and
-south pad straps to the ring left 25 TopMetal1 and TopVia2 markers, a capture
-register at the end of scan chain 0 is 6 ps over the shift mode's
-port-register limit, and the gated RTL's larger area gave the die one more row
-than release 1.0's outline. Each has a fix in the flow since the run, and no
-routed run has judged the fixes yet, so release 1.1 is not signed off and not
-tagged. The record is runs/release-3.rst.
+That verdict is run release-4's. Its power is 45.28 mW on the workload,
+against 94.04 mW in release 1.0 and the goal of 55 mW, setup at the slow
+corner is 0.476 ns and hold 0.049 ns, and every own check passed after it.
+The records are runs/release-3.rst, runs/release-4.rst and runs/release-5.rst.
 
 The hand-off views, the pad list, the scan chain order and the timing of every
 mode and corner come from the release database with `make views`, `make
@@ -50,7 +50,8 @@ The die outline, from the south pad row and 53% starting utilization, is
 ## Targets and results
 
 The rows give release 1.0's figures but for the power row of release 1.1.
-Run release-3's record gives release 1.1's figures beside release 1.0's.
+Runs release-3 and release-4's records give release 1.1's figures beside
+release 1.0's.
 Figures come from run release-1 (commit 4acdaff, flow stages from the clean
 checkout), from route-4 and route-5 for synthesis and utilization, and from
 bench-5 for the testbench, whose figures sign-off's bench class confirmed in
@@ -72,7 +73,7 @@ gave the current density figures.
 | Synthesized size | at most 96,000 cells, 1.5 times the specification's 64,000; estimate about 44,000 | 46,420 at `ACTIVE_DEPTH` 48, with the 4,542 synthesis buffers counted apart; sign-off counts 51,015 | route-4; size check passes in release-1 |
 | Starting utilization | 53% | 52.9% | route-5 |
 | Cell area and power | none | 1.113 mm² of cells, 94.0 mW | release-1 |
-| Power on the workload, release 1.1 | at most 55 mW | 45.06 mW, with 1.124 mm² of cells; the run failed sign-off on drc, clocks and goals (die area), as the status above says | release-3 |
+| Power on the workload, release 1.1 | at most 55 mW | 45.28 mW, with 1.115 mm² of cells; the run failed sign-off on one port register in shift mode, as the status above says | release-4 |
 | Scan | 8 chains, lengths within 5% | 987 and 988 flops, 0.1% apart; shift simulation passes on the final netlist | release-1 |
 | Routing on Metal1 to Metal5 | no router or antenna violation | 0 and 0 | release-1 |
 | DRC with density rules, seal ring and fill | clean, no waiver | clean with the kit's main and density rules; the extra rules left out, as at a release | release-1 |
@@ -150,9 +151,9 @@ You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Y
 Every stage keeps its database in `build/rotator/` and runs again only when the
 contents of its inputs change. The stages after placement run on eight threads,
 a count fixed so that runs repeat. From a clean folder, `make gds` takes about
-1 hour 50 minutes, most of it in the global-route repair, the detailed route,
-the two ECO rounds and the two fills, and `make signoff` another 49 minutes of
-sign-off and 9 minutes of own checks (run release-2).
+two hours, most of it in the detailed route, the two ECO rounds and the two
+fills, and `make signoff` another 42 to 44 minutes of sign-off and a few
+minutes of own checks (runs release-4 and release-5).
 
 ### Own checks
 
