@@ -1051,7 +1051,8 @@ Expected total
 
 Sign-off's power item gives 45.06 mW on the routed design of run release-3,
 1.5 mW below the expected figure. The clock tree, the gates and the other
-cells on clock nets take 5.7 mW there, and the flops 5.45 mW.
+cells on clock nets take 5.7 mW there, and the flops 5.45 mW. Run release-4,
+with the grid, floorplan and scan fixes that followed, gives 45.28 mW.
 
 The goal stood at 75 mW, and this derivation tightens it to 55 mW, the
 expected 46.6 mW plus a margin of 8.4 mW. The margin covers what has not yet
