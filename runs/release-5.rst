@@ -41,7 +41,11 @@ signoff`` runs it before sign-off, so such a netlist now stops the run at
 once rather than after 42 minutes of sign-off. On this run's netlist it
 fails at line 70908, and on run release-4's it passes with 70,768 kit cell
 instances. ``make check-netlist-fails`` shows it failing on a wire renamed to
-begin with a digit.
+begin with a digit. The ECO and final stages were then run again on this run's
+build folder at commit a248e1a: they gave the same final stage report figures,
+and ``make check-netlist`` read the new netlist (70,788 kit cell instances,
+196 names of the new form, none beginning with a digit). Sign-off was not run
+on it.
 
 A hand-off ``make views`` was started by mistake in the same build folder at
 20:34, while the run's own GDS stage was ending, and it began a second GDS
