@@ -667,7 +667,7 @@ The other items of the plan hold as follows.
        the gate.
      - The stitching stage in CI, and the scan shift simulation in ``make
        signoff``
-     - Passed in run release-3: stitching of the gated netlist, ``make check-scan`` and the scan shift simulation of the final netlist, with its failing case on a gate tied closed
+     - Passed in runs release-3 and release-6: stitching of the gated netlist, ``make check-scan`` and the scan shift simulation of the final netlist, with its failing case on a gate tied closed
    * - P2
      - serious
      - Spare cells marked do-not-touch before ``global_connect`` leave about 900
@@ -676,7 +676,7 @@ The other items of the plan hold as follows.
      - The supplies of the spares and their ties are connected before they are
        marked, and the stage fails on any unconnected supply pin.
      - Sign-off's grid and ir classes
-     - Passed in run release-3: sign-off's grid (11 of 11) and ir classes, and ``make spares-fails``
+     - Passed in runs release-3 and release-6: sign-off's grid (11 of 11) and ir classes; ``make spares-fails`` passes in CI (``make ci``)
    * - P3
      - serious
      - Spare scan flops with tied inputs are on no chain, so the project's scan
@@ -684,7 +684,7 @@ The other items of the plan hold as follows.
      - The spare flops join the chains, or stay off them under one name pattern
        that the checks and the specification give with the reason.
      - ``make check-scan``, and the scan shift simulation
-     - Passed in run release-3: ``make check-scan`` with the 30 spare flops on the chains, and the scan shift simulation
+     - Passed in runs release-3 and release-6: ``make check-scan`` with the 30 spare flops on the chains, and the scan shift simulation
    * - P4
      - serious
      - A gate enabled by "half busy" stops the edge-buffer capture registers
@@ -693,7 +693,7 @@ The other items of the plan hold as follows.
      - A flag for each port records every read, functional or BIST, and opens
        the port's capture gate in the next cycle.
      - ``+test=bist`` and ``+test=workload``
-     - Passed in run release-3: ``+test=bist`` and ``+test=workload`` on the RTL and on both netlists (bench 18 of 18, gatesim 24 of 24)
+     - Passed in runs release-3 and release-6: ``+test=bist`` and ``+test=workload`` on the RTL and on both netlists (bench 18 of 18, gatesim 24 of 24)
    * - P5
      - minor
      - A goal of 70 mW needs the tree work (at most about 18 mW) and the gating
@@ -702,7 +702,7 @@ The other items of the plan hold as follows.
      - The goal is 75 mW, 20% below release 1.0, tightened to the derived
        figure with a margin once the derivation is done, and never loosened.
      - Sign-off's goals class
-     - Passed in run release-3: 45.06 mW against the goal of 55 mW
+     - Passed in runs release-3 and release-6: 45.06 and 45.31 mW against the goal of 55 mW
    * - G1
      - serious
      - The gated stores are unpacked arrays whose words are written from a
@@ -759,7 +759,7 @@ The other items of the plan hold as follows.
        and 29 applied to copies of the RTL
      - The memory system bench fails on 26, 28 and 29 and passes on the RTL.
        105 stands as equivalent. Sign-off's draws stand at 27 of 30 and 19 of
-       20 in run release-3
+       20 in runs release-3 and release-6
    * - G3
      - minor
      - The specification (section Power) tightens the power goal to 67.2 mW,

@@ -30,7 +30,7 @@ The table gives every pad of the final database with the centre of its bond
 pad, measured from the lower left corner of the die. The pads of each edge are
 numbered from 1, west to east on the south and north edges and south to north
 on the west and east edges. ``make pad-list`` writes the table with
-``scripts/pad_list.tcl`` from the final database (run release-1) and fails when
+``scripts/pad_list.tcl`` from the final database (run release-6) and fails when
 an edge differs from the pad order of the Band rotator specification, section
 Pad ring. The table below is a copy of its output.
 
@@ -267,59 +267,59 @@ netlist with supply pins is read against the LEF views alone, without Liberty.
      - Layout of the whole chip with pad ring, bond pads, seal ring and fill,
        a copy of the GDS that sign-off judges
      - ``make views``
-     - release-1
+     - release-6
    * - LEF
      - ``rotator.lef``
      - Abstract of the die (macro ``rotator``, 4,790.40 by 3,054.24 µm) with
        the 80 bond pads on TopMetal2 as the pins of its 54 ports, and every
        other shape on Metal1 to TopMetal2 as an obstruction
      - ``make views``
-     - release-1
+     - release-6
    * - Liberty
      - ``rotator_slow.lib``, ``rotator_typ.lib``, ``rotator_fast.lib``
      - Timing model of the chip at its ports, pads inside, in the ``func``
        mode at the corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
        ``fast_1p32V_m40C``
      - ``make views``
-     - release-1
+     - release-6
    * - Netlist
      - ``rotator.v``, ``rotator_power.v``
      - Verilog netlist of the routed chip with the scan chains and the pads,
        without and with supply pins
      - ``make views``
-     - release-1
+     - release-6
    * - SPEF
      - ``rotator_slow.spef``, ``rotator_typ.spef``, ``rotator_fast.spef``
      - Parasitics of the routed wires at sign-off's corners
      - ``make views``
-     - release-1
+     - release-6
    * - SDC
      - ``rotator_func.sdc``, ``rotator_bist.sdc``, ``rotator_shift.sdc``
      - Constraints of each mode, flattened from the files in ``constraints/``
      - ``make views``
-     - release-1
+     - release-6
    * - Pad list
      - ``pad_list.txt``
      - Every pad with its side, order, cell, signal or supply and bond pad
        centre, as in section Pad ring
      - ``make pad-list``
-     - release-1
+     - release-6
    * - Scan order
      - ``rotator_scan_order.txt``
      - Order of every chain, one flop a line, as in section Scan
      - ``make scan-order``
-     - release-1
+     - release-6
    * - Timing
      - ``build/rotator/timing/MODE_CORNER.rpt``
      - Setup and hold summary and worst paths of each mode and corner, as in
        section Timing
      - ``make timing-reports``
-     - release-1
+     - release-6
 
-These views belong to release 1.0, which sign-off passed in run release-1.
-Run release-2 built the same layout again from a clean checkout, passed
-sign-off and every own check, and wrote the same views, which OpenROAD, Yosys
-and KLayout each read back (``make views``).
+These views belong to release 1.1, which sign-off passed in run release-6, a
+build from a clean checkout of commit 9991d70. OpenROAD, Yosys and KLayout
+each read them back (``make views``). Release 1.0's views come from the same
+targets at the tag ``v1.0`` (runs release-1 and release-2).
 
 The netlist without supply pins leaves out the corner cells, I/O fillers, bond
 pads and fill cells, which have no logic, and keeps the antenna diodes, which
@@ -354,10 +354,10 @@ Timing
 ``make timing-reports`` times the final database in every mode at every
 corner, one OpenROAD session for each, on the SPEF files above, with clocks
 propagated, 5% OCV and the specification's uncertainty. The figures below are
-from run release-1. Slacks are in ns, and no endpoint fails in any mode or
+from run release-6. Slacks are in ns, and no endpoint fails in any mode or
 corner.
 
-.. list-table:: Worst slacks of run release-1
+.. list-table:: Worst slacks of run release-6
    :header-rows: 1
    :widths: 10 10 16 16 16 16 16
 
@@ -370,56 +370,57 @@ corner.
      - Hold, input bus
    * - ``func``
      - slow
-     - 0.246
-     - 0.148
-     - 0.816
-     - 0.098
-     - 0.148
+     - 0.745
+     - 0.078
+     - 1.000
+     - 0.081
+     - 0.140
    * - ``func``
      - typical
-     - 3.713
-     - 0.112
-     - 0.569
-     - 0.979
-     - 0.426
+     - 2.944
+     - 0.073
+     - 0.678
+     - 0.967
+     - 0.448
    * - ``func``
      - fast
-     - 4.101
-     - 0.055
-     - 0.423
-     - 1.511
-     - 0.590
+     - 3.572
+     - 0.033
+     - 0.493
+     - 1.504
+     - 0.644
    * - ``shift``
      - slow
-     - 16.126
-     - 0.201
-     - 8.368
-     - 7.271
-     - 6.923
+     - 16.585
+     - 0.078
+     - 7.115
+     - 8.529
+     - 5.141
    * - ``shift``
      - typical
-     - 16.846
-     - 0.112
-     - 12.277
-     - 4.323
-     - 7.974
+     - 17.124
+     - 0.073
+     - 11.654
+     - 5.022
+     - 6.998
    * - ``shift``
      - fast
-     - 17.257
-     - 0.055
-     - 14.299
-     - 2.877
-     - 8.556
+     - 17.452
+     - 0.033
+     - 14.050
+     - 3.261
+     - 8.038
 
 The ``bist`` mode gives the same figures as ``func`` at every corner. The
-worst setup path at the slow corner ends in the parity fill, and the worst
-hold at the fast corner is a write-data pin of ``u_edge_h1_m0``.
+worst setup path at the slow corner ends in an entry of the active list, and
+the worst hold at the fast corner runs from the register bank's
+``band_rows[0]`` into the half control.
 
 The output bus is timed against the forwarded ``ob_clk`` at the pins. The
 receiver needs each change of the data between 1.0 and 5.0 ns after the
-``ob_clk`` edge. The data change from 1.208 to 3.824 ns after the edge at the
-slow corner, from 2.141 to 4.018 ns at the typical corner and from 2.697 to
-4.132 ns at the fast corner, inside the window at every corner. The input bus
+``ob_clk`` edge. The data change from 1.193 to 3.637 ns after the edge at the
+slow corner, from 2.130 to 3.908 ns at the typical corner and from 2.698 to
+4.062 ns at the fast corner, inside the window at every corner. The input bus
 meets setup and hold at every corner within its window of 1.0 to 4.5 ns after
 ``ib_clk``.
 
@@ -628,7 +629,7 @@ length and lockup latches, and then one line per flop with its chain, its
 position and its instance name as in the netlist. Position 1 takes the scan
 input, and the last position drives the scan output.
 
-.. list-table:: Scan chains of run release-3
+.. list-table:: Scan chains of run release-6
    :header-rows: 1
    :widths: 7 12 12 8 61
 
@@ -665,7 +666,7 @@ that is open while the clock of the domain before it is low. In test mode every
 domain runs on ``clk_core``, so the latches only cover the skew between the
 domains' clock trees. No chain ends on the first stage of a synchronizer.
 
-.. list-table:: First and last flop of each chain (run release-3)
+.. list-table:: First and last flop of each chain (run release-6)
    :header-rows: 1
    :widths: 8 46 46
 
@@ -673,28 +674,28 @@ domains' clock trees. No chain ends on the first stage of a synchronizer.
      - Position 1
      - Last position
    * - 0
-     - ``u_core/u_memory/u_edge_h0_m3/read_data[7]$_DFF_P_``
-     - ``u_core/u_memory/u_edge_h0_m2/read_data[49]$_DFF_P_``
+     - ``u_core/u_memory/u_port_h0.edge_mask_upper[2]$_DFFE_PP_``
+     - ``spare_r05c03_flop``
    * - 1
-     - ``u_core/u_memory/u_edge_h0_m3/read_data[48]$_DFF_P_``
-     - ``u_core/u_memory/u_merge_pass/g_column[15].head_block[1]$_DFFE_PP_``
+     - ``u_core/u_memory/u_port_h0.edge_record[11]$_DFFE_PP_``
+     - ``u_core/u_memory/u_merge_pass/g_column[45].tail_block[6]$_DFFE_PP_``
    * - 2
-     - ``u_core/u_sweep/u_active_list/entry_empty[25]$_DFFE_PN1P_``
-     - ``u_core/u_memory/u_port_h1.table_write_data[1]$_DFFE_PP_``
+     - ``u_core/u_sweep/u_active_list/entry_row[245]$_DFFE_PP_``
+     - ``u_core/u_sweep/u_active_list/entry_empty[24]$_DFFE_PN1P_``
    * - 3
      - ``spare_r00c09_flop``
-     - ``u_core/u_sweep/u_active_list/entry_row[102]$_DFFE_PP_``
+     - ``u_core/u_sweep/u_parity_fill/lines_left[11]$_DFFE_PN0P_``
    * - 4
-     - ``u_core/u_output_port.u_fifo/g_word[13].storage[20]$_DFFE_PP_``
-     - ``spare_r09c11_flop``
+     - ``u_core/u_output_port.u_fifo/g_word[13].storage[19]$_DFFE_PP_``
+     - ``u_core/u_output_port.u_fifo/g_word[10].storage[24]$_DFFE_PP_``
    * - 5
-     - ``u_core/u_output_port.u_fifo/g_word[12].storage[27]$_DFFE_PP_``
-     - ``u_core/u_sweep/u_active_list/entry_row[173]$_DFFE_PP_``
+     - ``u_core/u_output_port.u_fifo/g_word[9].storage[25]$_DFFE_PP_``
+     - ``u_core/u_sweep/u_parity_fill/snapshot_empty[17]$_DFFE_PP_``
    * - 6
-     - ``u_core/u_memory/u_edge_h1_m2/read_data[18]$_DFF_P_``
-     - ``spare_r04c17_flop``
+     - ``u_core/u_memory/u_port_h1.edge_mask_lower[2]$_DFFE_PP_``
+     - ``u_core/u_memory/u_port_h1.edge_record[44]$_DFFE_PP_``
    * - 7
-     - ``u_core/u_spi_slave.miso$_DFF_PN0_``
+     - ``u_core/u_spi_slave.edge_count[0]$_DFFE_PN0P_``
      - ``u_core/u_output_port.credit_settle[1]$_DFFE_PN0P_``
 
 
@@ -770,11 +771,11 @@ come from run spares-1.
      - every cluster
      - 137
 
-The 441 spare gates and flops are about 1% of the logic's 46,379 cells, tie
-cells left out, and they come on top of the function's cells, which the Band
+The 441 spare gates and flops are 0.91% of the logic's 48,216 cells in run
+release-6, tie cells left out, and they come on top of the function's cells, which the Band
 rotator specification counts in section Size. Timing repair may size a spare
-flop up once it is on a chain, as stitching did with ``spare_r06c01_flop`` at
-the end of chain 0. The cluster name ``rNNcMM`` gives the row and the column of
+flop up once it is on a chain, as it did with ``spare_r05c03_flop`` at the
+end of chain 0 in run release-6. The cluster name ``rNNcMM`` gives the row and the column of
 the cluster's grid point, counted from the core's south-west corner. Every
 spare cell and tie net begins with ``spare_``, and no other instance or net
 does, so ``spare_*`` finds them all and ``spare_*_tie_*`` finds their tie
@@ -800,6 +801,153 @@ of another database, such as the final one, give it as ``SPARE_DATABASE``
 (``make spare-list SPARE_DATABASE=build/rotator/final.odb``). Later stages
 legalise again when they add cells, and in run spares-1 the clock tree stage
 left every spare cell within 39.6 µm of its cluster's place.
+
+The table below is a copy of ``make spare-list`` on the final database of run
+release-6. There every spare cell lies within 33.4 µm of its cluster's place,
+and every flop outside the port strip has a cluster within 198.1 µm.
+
+=======  ========  ========  ==============================================
+Cluster  x (µm)    y (µm)    Cells
+=======  ========  ========  ==============================================
+r00c08   1994.93   508.41    inv nand2 nor2 tie_high tie_low
+r00c09   2192.96   507.78    flop inv mux2 nand2 tie_high tie_low
+r00c10   2395.01   508.41    buf2 inv nand2 tie_high tie_low
+r00c11   2595.12   507.65    buf4 inv nand2 tie_high tie_low
+r00c12   2795.09   508.41    inv nand2 nor2 tie_high tie_low
+r01c08   1995.17   625.59    buf2 inv nand2 tie_high tie_low
+r01c09   2195.09   625.59    buf4 inv nand2 tie_high tie_low
+r01c10   2394.00   622.57    inv nand2 nor2 tie_high tie_low
+r01c11   2594.16   625.59    flop inv mux2 nand2 tie_high tie_low
+r01c12   2795.33   624.08    buf2 inv nand2 tie_high tie_low
+r02c08   1995.79   822.91    inv nand2 nor2 tie_high tie_low
+r02c09   2193.84   825.93    flop inv mux2 nand2 tie_high tie_low
+r02c10   2394.62   827.44    buf2 inv nand2 tie_high tie_low
+r02c11   2594.93   825.93    buf4 inv nand2 tie_high tie_low
+r02c12   2795.09   825.93    inv nand2 nor2 tie_high tie_low
+r03c08   1995.17   1026.27   buf2 inv nand2 tie_high tie_low
+r03c09   2192.50   1026.27   buf4 inv nand2 tie_high tie_low
+r03c10   2394.96   1023.25   inv nand2 nor2 tie_high tie_low
+r03c11   2594.16   1026.90   flop inv mux2 nand2 tie_high tie_low
+r03c12   2794.85   1023.25   buf2 inv nand2 tie_high tie_low
+r04c00   395.09    1226.61   inv nand2 nor2 tie_high tie_low
+r04c01   594.00    1226.61   flop inv mux2 nand2 tie_high tie_low
+r04c02   794.02    1225.10   buf2 inv nand2 tie_high tie_low
+r04c03   995.09    1226.61   buf4 inv nand2 tie_high tie_low
+r04c04   1195.25   1226.61   inv nand2 nor2 tie_high tie_low
+r04c05   1394.16   1225.98   flop inv mux2 nand2 tie_high tie_low
+r04c06   1594.85   1226.61   buf2 inv nand2 tie_high tie_low
+r04c07   1795.25   1225.85   buf4 inv nand2 tie_high tie_low
+r04c08   1993.97   1226.61   inv nand2 nor2 tie_high tie_low
+r04c09   2177.04   1334.34   flop inv mux2 nand2 tie_high tie_low
+r04c10   2387.62   1330.18   buf2 inv nand2 tie_high tie_low
+r04c11   2591.18   1340.01   buf4 inv nand2 tie_high tie_low
+r04c12   2796.62   1225.10   inv nand2 nor2 tie_high tie_low
+r04c13   2994.00   1226.61   flop inv mux2 nand2 tie_high tie_low
+r04c14   3195.17   1226.61   buf2 inv nand2 tie_high tie_low
+r04c15   3395.09   1226.61   buf4 inv nand2 tie_high tie_low
+r04c16   3595.25   1226.61   inv nand2 nor2 tie_high tie_low
+r04c17   3794.80   1225.98   flop inv mux2 nand2 tie_high tie_low
+r04c18   3994.85   1226.61   buf2 inv nand2 tie_high tie_low
+r04c19   4195.25   1226.61   buf4 inv nand2 tie_high tie_low
+r04c20   4394.93   1226.61   inv nand2 nor2 tie_high tie_low
+r05c00   394.85    1426.95   buf2 inv nand2 tie_high tie_low
+r05c01   595.25    1426.95   buf4 inv nand2 tie_high tie_low
+r05c02   794.93    1426.95   inv nand2 nor2 tie_high tie_low
+r05c03   993.56    1426.95   flop inv mux2 nand2 tie_high tie_low
+r05c04   1195.01   1426.95   buf2 inv nand2 tie_high tie_low
+r05c05   1394.93   1426.95   buf4 inv nand2 tie_high tie_low
+r05c06   1595.09   1426.95   inv nand2 nor2 tie_high tie_low
+r05c07   1793.76   1425.69   flop inv mux2 nand2 tie_high tie_low
+r05c08   1994.98   1426.19   buf2 inv nand2 tie_high tie_low
+r05c09   2194.61   1428.46   buf4 inv nand2 tie_high tie_low
+r05c10   2395.25   1426.95   inv nand2 nor2 tie_high tie_low
+r05c11   2593.52   1426.95   flop inv mux2 nand2 tie_high tie_low
+r05c12   2794.85   1426.95   buf2 inv nand2 tie_high tie_low
+r05c13   2995.15   1428.46   buf4 inv nand2 tie_high tie_low
+r05c14   3194.93   1424.68   inv nand2 nor2 tie_high tie_low
+r05c15   3393.84   1426.95   flop inv mux2 nand2 tie_high tie_low
+r05c16   3595.01   1426.95   buf2 inv nand2 tie_high tie_low
+r05c17   3794.93   1426.95   buf4 inv nand2 tie_high tie_low
+r05c18   3995.09   1426.95   inv nand2 nor2 tie_high tie_low
+r05c19   4194.00   1426.95   flop inv mux2 nand2 tie_high tie_low
+r05c20   4395.17   1426.95   buf2 inv nand2 tie_high tie_low
+r06c00   395.09    1627.29   inv nand2 nor2 tie_high tie_low
+r06c01   594.00    1626.66   flop inv mux2 nand2 tie_high tie_low
+r06c02   795.17    1627.29   buf2 inv nand2 tie_high tie_low
+r06c03   993.17    1626.53   buf4 inv nand2 tie_high tie_low
+r06c04   1195.25   1627.29   inv nand2 nor2 tie_high tie_low
+r06c05   1394.16   1627.29   flop inv mux2 nand2 tie_high tie_low
+r06c06   1594.85   1627.29   buf2 inv nand2 tie_high tie_low
+r06c07   1795.25   1627.29   buf4 inv nand2 tie_high tie_low
+r06c08   1994.54   1627.29   inv nand2 nor2 tie_high tie_low
+r06c09   2193.84   1626.66   flop inv mux2 nand2 tie_high tie_low
+r06c10   2394.82   1628.05   buf2 inv nand2 tie_high tie_low
+r06c11   2594.93   1627.29   buf4 inv nand2 tie_high tie_low
+r06c12   2792.59   1626.53   inv nand2 nor2 tie_high tie_low
+r06c13   2994.00   1627.29   flop inv mux2 nand2 tie_high tie_low
+r06c14   3194.21   1622.00   buf2 inv nand2 tie_high tie_low
+r06c15   3395.47   1623.51   buf4 inv nand2 tie_high tie_low
+r06c16   3597.07   1626.53   inv nand2 nor2 tie_high tie_low
+r06c17   3794.16   1627.29   flop inv mux2 nand2 tie_high tie_low
+r06c18   3994.85   1627.29   buf2 inv nand2 tie_high tie_low
+r06c19   4195.25   1627.29   buf4 inv nand2 tie_high tie_low
+r06c20   4394.93   1627.29   inv nand2 nor2 tie_high tie_low
+r07c00   394.85    1827.63   buf2 inv nand2 tie_high tie_low
+r07c01   595.25    1827.63   buf4 inv nand2 tie_high tie_low
+r07c02   794.54    1824.61   inv nand2 nor2 tie_high tie_low
+r07c03   992.48    1828.26   flop inv mux2 nand2 tie_high tie_low
+r07c04   1192.22   1829.14   buf2 inv nand2 tie_high tie_low
+r07c05   1394.93   1829.14   buf4 inv nand2 tie_high tie_low
+r07c06   1595.09   1827.63   inv nand2 nor2 tie_high tie_low
+r07c07   1793.52   1827.00   flop inv mux2 nand2 tie_high tie_low
+r07c08   1995.17   1827.63   buf2 inv nand2 tie_high tie_low
+r07c09   2194.51   1824.61   buf4 inv nand2 tie_high tie_low
+r07c10   2393.90   1828.39   inv nand2 nor2 tie_high tie_low
+r07c11   2594.16   1827.63   flop inv mux2 nand2 tie_high tie_low
+r07c12   2791.58   1823.85   buf2 inv nand2 tie_high tie_low
+r07c13   2996.11   1827.63   buf4 inv nand2 tie_high tie_low
+r07c14   3194.93   1827.63   inv nand2 nor2 tie_high tie_low
+r07c15   3393.84   1827.63   flop inv mux2 nand2 tie_high tie_low
+r07c16   3595.01   1827.63   buf2 inv nand2 tie_high tie_low
+r07c17   3794.93   1827.63   buf4 inv nand2 tie_high tie_low
+r07c18   3995.09   1827.63   inv nand2 nor2 tie_high tie_low
+r07c19   4194.00   1827.63   flop inv mux2 nand2 tie_high tie_low
+r07c20   4395.17   1827.63   buf2 inv nand2 tie_high tie_low
+r08c00   391.15    2012.09   inv nand2 nor2 tie_high tie_low
+r08c01   594.32    2009.07   flop inv mux2 nand2 tie_high tie_low
+r08c02   794.40    2003.02   buf2 inv nand2 tie_high tie_low
+r08c03   993.94    1995.46   buf4 inv nand2 tie_high tie_low
+r08c04   1191.89   2012.85   inv nand2 nor2 tie_high tie_low
+r08c05   1392.64   2005.29   flop inv mux2 nand2 tie_high tie_low
+r08c06   1593.22   1980.34   buf2 inv nand2 tie_high tie_low
+r08c07   1795.54   2009.83   buf4 inv nand2 tie_high tie_low
+r08c08   1992.91   2027.97   inv nand2 nor2 tie_high tie_low
+r08c09   2193.12   2085.30   flop inv mux2 nand2 tie_high tie_low
+r08c10   2393.66   2086.18   buf2 inv nand2 tie_high tie_low
+r08c11   2594.93   2084.67   buf4 inv nand2 tie_high tie_low
+r08c12   2795.28   2025.70   inv nand2 nor2 tie_high tie_low
+r08c13   2997.92   2006.55   flop inv mux2 nand2 tie_high tie_low
+r08c14   3199.01   1991.68   buf2 inv nand2 tie_high tie_low
+r08c15   3395.66   2007.56   buf4 inv nand2 tie_high tie_low
+r08c16   3601.87   2009.83   inv nand2 nor2 tie_high tie_low
+r08c17   3796.80   1999.62   flop inv mux2 nand2 tie_high tie_low
+r08c18   3996.00   2006.05   buf2 inv nand2 tie_high tie_low
+r08c19   4196.50   2012.09   buf4 inv nand2 tie_high tie_low
+r08c20   4398.86   2012.09   inv nand2 nor2 tie_high tie_low
+r09c08   1995.17   2228.31   buf2 inv nand2 tie_high tie_low
+r09c09   2193.26   2229.82   buf4 inv nand2 tie_high tie_low
+r09c10   2395.25   2228.31   inv nand2 nor2 tie_high tie_low
+r09c11   2594.16   2228.31   flop inv mux2 nand2 tie_high tie_low
+r09c12   2794.85   2228.31   buf2 inv nand2 tie_high tie_low
+r10c08   1994.93   2428.65   inv nand2 nor2 tie_high tie_low
+r10c10   2395.01   2428.65   buf2 inv nand2 tie_high tie_low
+r10c11   2695.25   2347.76   buf4 inv nand2 tie_high tie_low
+r10c12   2795.09   2428.65   inv nand2 nor2 tie_high tie_low
+r11c08   1995.17   2628.99   buf2 inv nand2 tie_high tie_low
+r11c10   2395.25   2628.99   inv nand2 nor2 tie_high tie_low
+r11c12   2794.85   2628.99   buf2 inv nand2 tie_high tie_low
+=======  ========  ========  ==============================================
+
 
 A fix that uses a spare flop keeps its scan pins and its ``Q`` on the chain,
 so the chain order stays as ``make scan-order`` reports it, and the fix adds

@@ -1052,7 +1052,8 @@ Expected total
 Sign-off's power item gives 45.06 mW on the routed design of run release-3,
 1.5 mW below the expected figure. The clock tree, the gates and the other
 cells on clock nets take 5.7 mW there, and the flops 5.45 mW. Run release-4,
-with the grid, floorplan and scan fixes that followed, gives 45.28 mW.
+with the grid, floorplan and scan fixes that followed, gives 45.28 mW, and
+run release-6, the release run of release 1.1, gives 45.31 mW.
 
 The goal stood at 75 mW, and this derivation tightens it to 55 mW, the
 expected 46.6 mW plus a margin of 8.4 mW. The margin covers what has not yet
@@ -1478,24 +1479,33 @@ gave these slacks on placement wires (run cts-5):
 The slow corner's setup and hold bounds bind. The ``sg13g2_buf_1``, about
 0.14 ns at the slow corner, moves *Δ* towards the middle of the slow corner's
 room. On the routed and extracted wires the full chain gives these slacks,
-and sign-off's output items pass at every corner (run release-1):
+and sign-off's output items pass at every corner (runs release-1 and
+release-6):
 
-.. list-table:: Output bus slack on the routed wires (run release-1)
+.. list-table:: Output bus slack on the routed wires
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
    * - Corner
-     - Setup (ns)
-     - Hold (ns)
+     - Setup, release 1.0 (ns)
+     - Hold, release 1.0 (ns)
+     - Setup, release 1.1 (ns)
+     - Hold, release 1.1 (ns)
    * - Slow
      - 0.816
      - 0.098
+     - 1.000
+     - 0.081
    * - Typical
      - 0.569
      - 0.979
+     - 0.678
+     - 0.967
    * - Fast
      - 0.423
      - 1.511
+     - 0.493
+     - 1.504
 
 Each launch flop stands in the first core row at its pad and drives the pad's
 net alone. Its scan chain successor and any other load sit behind a buffer

@@ -44,7 +44,7 @@ passes.
 Figures
 -------
 
-.. list-table:: Release 1.1 runs (sign-off figures, final stage reports for the output bus)
+.. list-table:: Release 1.1 runs (sign-off figures, final stage reports for setup and the output bus)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -54,9 +54,9 @@ Figures
    * - Power on the workload
      - 45.06 mW
      - 45.28 mW
-   * - Setup, slow corner
+   * - Setup, slow corner, register and macro inputs (final stage report)
      - 0.456 ns
-     - 0.476 ns
+     - 0.542 ns
    * - Hold, every corner
      - 0.046 ns
      - 0.049 ns

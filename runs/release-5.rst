@@ -57,16 +57,16 @@ another folder.
 Figures
 -------
 
-.. list-table:: Release 1.1 runs (sign-off figures, final stage reports for the output bus)
+.. list-table:: Release 1.1 runs (sign-off figures, final stage reports for setup and the output bus)
    :header-rows: 1
    :widths: 52 24 24
 
    * - Figure
      - release-4
      - release-5
-   * - Setup, slow corner
-     - 0.476 ns
-     - 0.493 ns
+   * - Setup, slow corner, register and macro inputs (final stage report)
+     - 0.542 ns
+     - 0.745 ns
    * - Hold, every corner
      - 0.049 ns
      - 0.033 ns

@@ -489,7 +489,7 @@ global-route estimate after placement. DRC is not run before routing.
    * - release-4
      - f2a3c40
      - ``make signoff`` from a clean checkout of release 1.1, SIGNOFF FAIL on clocks (a capture register at a scan chain start); 45.28 mW
-     - 0.476 at registers and macros, 0.978 at the output bus
+     - 0.542 at registers and macros, 0.978 at the output bus
      - 0.0
      - 0.085 / 0.049 at registers and macros; output bus 0.084 / 1.509
      - 0
@@ -498,7 +498,16 @@ global-route estimate after placement. DRC is not run before routing.
    * - release-5
      - d6141ce
      - ``make signoff`` from a clean checkout of release 1.1, SIGNOFF FAIL on every class that reads the final netlist, which held a top-level ECO net named with a digit first
-     - 0.493 at registers and macros, 1.000 at the output bus
+     - 0.745 at registers and macros, 1.000 at the output bus
+     - 0.0
+     - 0.078 / 0.033 at registers and macros; output bus 0.081 / 1.504
+     - 0
+     - LVS and DRC clean
+     - 1.116
+   * - release-6
+     - 9991d70
+     - ``make signoff`` from a clean checkout of release 1.1, SIGNOFF PASS; 45.31 mW; the release run, tagged ``v1.1``
+     - 0.745 at registers and macros, 1.000 at the output bus
      - 0.0
      - 0.078 / 0.033 at registers and macros; output bus 0.081 / 1.504
      - 0
@@ -516,7 +525,7 @@ Records: `synth-1 <synth-1.rst>`_, `cts-4 <cts-4.rst>`_, `cts-5 <cts-5.rst>`_, `
 `signoff-4 <signoff-4.rst>`_, `bench-5 <bench-5.rst>`_, `spares-1 <spares-1.rst>`_, `cts-8 <cts-8.rst>`_,
 `synth-2 <synth-2.rst>`_, `cts-9 <cts-9.rst>`_, `cts-10 <cts-10.rst>`_, `cts-13 <cts-13.rst>`_,
 `cts-17 <cts-17.rst>`_, `diodes-1 <diodes-1.rst>`_, `parasitics-1 <parasitics-1.rst>`_,
-`drc-extra-1 <drc-extra-1.rst>`_, `release-3 <release-3.rst>`_, `release-4 <release-4.rst>`_, `release-5 <release-5.rst>`_.
+`drc-extra-1 <drc-extra-1.rst>`_, `release-3 <release-3.rst>`_, `release-4 <release-4.rst>`_, `release-5 <release-5.rst>`_, `release-6 <release-6.rst>`_.
 
 From cts-1 on, clocks are propagated, each corner is timed in a session of
 its own, and the rows give the slow corner's setup and both corners' hold.

@@ -1,86 +1,102 @@
 # Band rotator
 
-The band rotator is a stand-alone chip that turns a rasterized band of up to 1,024 rows by 16,384 columns through 90 degrees. It takes each row's run boundaries on a 16-bit input bus, sorts them by column in a double-buffered edge memory, and sends one line of pixels for every column on a 16-bit output bus. It is built in IHP SG13G2 with 80 pads, 12 SRAM macros and about 46,000 cells, with the core at 85 MHz.
+The band rotator is a stand-alone chip that turns a rasterized band of up to 1,024 rows by 16,384 columns through 90 degrees. It takes each row's run boundaries on a 16-bit input bus, sorts them by column in a double-buffered edge memory, and sends one line of pixels for every column on a 16-bit output bus. It is built in IHP SG13G2 with 80 pads, 12 SRAM macros and about 48,000 cells, with the core at 85 MHz.
 
 ![Final layout](runs/layout.png)
 
-The picture shows the final GDS of release 1.0 (run release-1, Metal3 to
+The picture shows the final GDS of release 1.1 (run release-6, Metal3 to
 TopMetal2 and the seal ring, without fill): the eight edge-buffer macros in the
 four corners, the bucket tables and block links in the middle column, and the
 logic between them.
 
 ## Status
 
-Release 1.0 is commit 4acdaff, tagged `v1.0`, signed off in runs release-1
-and release-2 (SIGNOFF PASS, 94.0 mW on the workload). The work of release
-1.1 follows it on the same outline and pads: 184 integrated clock gates in the
-RTL, a clock tree of drive-4 buffers without balancing loads, 137 clusters of
-spare cells, the north supply pads joined to the core ring, and the ECO's
-design repair with the antenna diodes set aside. The Band rotator
-specification, section Power, derives the saving, and the power goal is 55 mW.
+Release 1.1 is commit 9991d70, tagged `v1.1`, signed off in run release-6:
+`make signoff` from a clean checkout with an empty build folder, without a
+stop, gave SIGNOFF PASS, and every own check and its failing case passed
+after it.
 
-Three runs have built release 1.1 with `make signoff` from a clean checkout
-and an empty build folder, and none has yet passed sign-off, so release 1.1
-is not signed off and not tagged. Each failure has a fix in the flow that the
-next run has to judge.
+```
+SIGNOFF PASS rotator: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+```
+
+Release 1.1 keeps release 1.0's function, outline, pads and targets, and cuts
+the power on the workload from 94.0 mW to 45.3 mW, against the goal of 55 mW.
+It has 184 integrated clock gates in the RTL, a clock tree of drive-4 buffers
+without balancing loads, 137 clusters of spare cells, the north supply pads
+joined to the core ring, and the ECO's design repair with the antenna diodes
+set aside. The Band rotator specification, section Power, derives the saving.
+The record is runs/release-6.rst. Release 1.0 is commit 4acdaff, tagged
+`v1.0` and signed off in runs release-1 and release-2.
+
+Three earlier release runs of release 1.1 failed sign-off, and each cause was
+fixed in the flow before run release-6.
 
 | Run | Commit | Verdict | Cause | Fix |
 |---|---|---|---|---|
 | release-3 | f8ca203, continued at c6b2aef | SIGNOFF FAIL on drc, clocks and goals | pad strap jumpers against the grid, a capture register at a scan chain end, one row of die height too many | commits 0998954, 0f335c3 and ec28a67, all passed in release-4 |
-| release-4 | f2a3c40 | SIGNOFF FAIL on clocks alone, 28 classes passed | a capture register at the start of scan chain 6, 1.305 ns from the shift mode's mean clock arrival against 1.2 ns | commit d6141ce, passed in release-5 |
-| release-5 | d6141ce | SIGNOFF FAIL on every class that reads the final netlist | a top-level ECO net named `9_eco_hold_net_38`, which `write_verilog` leaves unescaped | commit 78ba33c, with `make check-netlist` before sign-off |
+| release-4 | f2a3c40 | SIGNOFF FAIL on clocks alone, 28 classes passed | a capture register at the start of scan chain 6, 1.305 ns from the shift mode's mean clock arrival against 1.2 ns | commit d6141ce, passed in release-5 and release-6 |
+| release-5 | d6141ce | SIGNOFF FAIL on every class that reads the final netlist | a top-level ECO net named `9_eco_hold_net_38`, which `write_verilog` leaves unescaped | commit 78ba33c, with `make check-netlist` before sign-off, passed in release-6 |
 
-```
-SIGNOFF FAIL rotator (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
-```
-
-That verdict is run release-4's. Its power is 45.28 mW on the workload,
-against 94.04 mW in release 1.0 and the goal of 55 mW, setup at the slow
-corner is 0.476 ns and hold 0.049 ns, and every own check passed after it.
-The records are runs/release-3.rst, runs/release-4.rst and runs/release-5.rst.
+The kit's extra DRC rules have not yet run on the release 1.1 GDS. On release
+1.0's layout they pass (run drc-extra-1).
 
 The hand-off views, the pad list, the scan chain order and the timing of every
 mode and corner come from the release database with `make views`, `make
 pad-list`, `make scan-order` and `make timing-reports`. The Band rotator
-integration notes list them with the run that made each.
+integration notes list them with the run that made each, release-6 for all.
 
 The die outline, from the south pad row and 53% starting utilization, is
 4,790.40 by 3,054.24 µm (14,631,031 µm²), with a core of 4,080.00 by 2,343.60 µm.
 
 ## Targets and results
 
-The rows give release 1.0's figures but for the power row of release 1.1.
-Runs release-3 and release-4's records give release 1.1's figures beside
-release 1.0's.
-Figures come from run release-1 (commit 4acdaff, flow stages from the clean
-checkout), from route-4 and route-5 for synthesis and utilization, and from
-bench-5 for the testbench, whose figures sign-off's bench class confirmed in
-release-1. Run release-2 (commit 74ae939) repeated every release-1 figure and
-gave the current density figures.
+Figures come from run release-6 (commit 9991d70, every stage from a clean
+checkout), from run synth-2 for the synthesized size, from route-5 for the
+starting utilization and from bench-5 for the testbench, whose figures
+sign-off's bench class gave again in release-6.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at the slow corner, 5% OCV, every mode, register and macro paths | slack at least 0 | 0.246 ns | release-1 |
-| Hold at register and macro inputs, slow, typical and fast corners | slack at least 0 | 0.055 ns, at the fast corner | release-1 |
-| Output bus against `ob_clk` at 10 pF | output delay 5.0 ns, hold 1.0 ns | setup 0.816 ns and hold 0.098 ns slow, 0.569 and 0.979 ns typical, 0.423 and 1.511 ns fast | release-1 |
-| Slew, capacitance and fanout | Liberty and SDC limits | pass | release-1 |
-| Clock slew | 150 ps | pass at every corner | release-1 |
-| Record throughput, dense band | `records_per_kcycle` at least 950 | 953 | bench-5, `+test=workload`, and release-1 |
-| Output bus use, sparse band | `out_busy_pct` at least 95 | 100 | bench-5, `+test=workload`, and release-1 |
-| Memory BIST of all 12 macros | `bist_cycles` at most 30,000 | 20,495 | bench-5, `+test=workload`, and release-1 |
-| Bench runs, mutants, coverage | all pass; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | all pass; 30 of 30 and 20 of 20 mutants caught; 99.9% of lines, 99.4% of branches | bench-5 |
-| Gate-level simulation, equivalence, crossings, structure | pass | pass | release-1 |
-| Synthesized size | at most 96,000 cells, 1.5 times the specification's 64,000; estimate about 44,000 | 46,420 at `ACTIVE_DEPTH` 48, with the 4,542 synthesis buffers counted apart; sign-off counts 51,015 | route-4; size check passes in release-1 |
+| Setup at the slow corner, 5% OCV, every mode, register and macro paths | slack at least 0 | 0.745 ns | release-6 |
+| Hold at register and macro inputs, slow, typical and fast corners | slack at least 0 | 0.033 ns, at the fast corner | release-6 |
+| Output bus against `ob_clk` at 10 pF | output delay 5.0 ns, hold 1.0 ns | setup 1.000 ns and hold 0.081 ns slow, 0.678 and 0.967 ns typical, 0.493 and 1.504 ns fast | release-6 |
+| Slew, capacitance and fanout | Liberty and SDC limits | pass | release-6 |
+| Clock slew | 150 ps | 113.5 ps at the typical corner, pass at every corner | release-6 |
+| Port registers against their domain's mean clock arrival | 0.5 ns for the buses, 1.5 ns for SPI, 1.2 ns in shift | at most 0.162, 0.025 and 0.446 ns | release-6 |
+| Record throughput, dense band | `records_per_kcycle` at least 950 | 953 | bench-5, `+test=workload`, and release-6 |
+| Output bus use, sparse band | `out_busy_pct` at least 95 | 100 | bench-5, `+test=workload`, and release-6 |
+| Memory BIST of all 12 macros | `bist_cycles` at most 30,000 | 20,495 | bench-5, `+test=workload`, and release-6 |
+| Bench runs, mutants, coverage | all pass; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | all pass; 27 of 30 and 19 of 20 mutants caught; 99.9% of lines, 97.8% of branches | release-6 |
+| Gate-level simulation, equivalence, crossings, structure | pass | pass | release-6 |
+| Synthesized size | at most 96,000 cells, 1.5 times the specification's 64,000 | 48,247 with the 4,670 synthesis buffers counted apart; sign-off counts 48,216 without buffers and ties, 52,967 with them | synth-2; size check passes in release-6 |
 | Starting utilization | 53% | 52.9% | route-5 |
-| Cell area and power | none | 1.113 mm² of cells, 94.0 mW | release-1 |
-| Power on the workload, release 1.1 | at most 55 mW | 45.28 mW, with 1.115 mm² of cells; the run failed sign-off on one port register in shift mode, as the status above says | release-4 |
-| Scan | 8 chains, lengths within 5% | 987 and 988 flops, 0.1% apart; shift simulation passes on the final netlist | release-1 |
-| Routing on Metal1 to Metal5 | no router or antenna violation | 0 and 0 | release-1 |
-| DRC with density rules, seal ring and fill | clean, no waiver | clean with the kit's main and density rules; the extra rules left out, as at a release | release-1 |
-| LVS | clean | pass, 26 of 26 items | release-1 |
-| Supply connection of every cell | every supply pin on its net | pass | release-1 |
-| Static IR drop | 3% of the supply on each rail | 0.98% on VDD, 0.94% on VSS | release-1 |
-| DC current density, grid and pad connections | technology LEF limits | Metal1 at 0.44 of the limit at cell pins and 0.26 on rails; every other layer, via and feed point at most 0.23 of its limit | release-2 |
+| Power on the workload, typical corner | at most 55 mW | 45.31 mW, with 1.116 mm² of cells | release-6 |
+| Scan | 8 chains, lengths within 5% | 992 and 993 flops, 0.1% apart; shift simulation passes on the final netlist | release-6 |
+| Routing on Metal1 to Metal5 | no router or antenna violation | 0 and 0 | release-6 |
+| DRC with density rules, seal ring and fill | clean, no waiver | clean with the kit's main and density rules; the extra rules not yet run on release 1.1, and clean on release 1.0 | release-6, drc-extra-1 |
+| LVS | clean | pass, 26 of 26 items | release-6 |
+| Supply connection of every cell | every supply pin on its net | pass | release-6 |
+| Static IR drop | 3% of the supply on each rail | 0.25% on VDD, 0.29% on VSS | release-6 |
+| DC current density, grid and pad connections | technology LEF limits | Metal1 at 0.15 of the limit at cell pins and 0.10 on rails; every other layer, via and feed point at most 0.07 of its limit | release-6 |
+| Die outline and pad order | release 1.0's | 4,790.40 by 3,054.24 µm, pad list checked against the specification's pad order | release-6 |
+
+### Release 1.0 and 1.1
+
+| Figure | Release 1.0 (release-1 and release-2) | Release 1.1 (release-6) |
+|---|---|---|
+| Power on the workload | 94.04 mW | 45.31 mW |
+| Clock tree cells and their power | 1,762 `sg13g2_buf_16` and 251 others, 33.92 mW | 2,499 `sg13g2_buf_4`, 16 `sg13g2_buf_16` and 4 in the output bus delay chain, 5.54 mW |
+| Clock gates | none | 184 `sg13g2_slgcp_1`, 0.26 mW |
+| Flip-flops and their power | 7,897, 26.32 mW | 7,942 with 30 spare flops, 5.45 mW |
+| Macros, output pads, logic and other cells on clock nets | 33.80 mW | 34.06 mW |
+| Cell area | 1.113 mm² | 1.116 mm² |
+| Cells counted by sign-off's size check | 51,015 | 52,967 |
+| Spare cells | none | 441 in 137 clusters, with 274 tie cells |
+| Setup, slow corner | 0.246 ns | 0.745 ns |
+| Hold, fast corner | 0.055 ns | 0.033 ns |
+| Output bus setup and hold, slow corner | 0.816 and 0.098 ns | 1.000 and 0.081 ns |
+| Static IR drop, VDD and VSS | 0.98% and 0.94% | 0.25% and 0.29% |
 
 ### Size by unit
 
@@ -152,8 +168,8 @@ Every stage keeps its database in `build/rotator/` and runs again only when the
 contents of its inputs change. The stages after placement run on eight threads,
 a count fixed so that runs repeat. From a clean folder, `make gds` takes about
 two hours, most of it in the detailed route, the two ECO rounds and the two
-fills, and `make signoff` another 42 to 44 minutes of sign-off and a few
-minutes of own checks (runs release-4 and release-5).
+fills, and `make signoff` another 45 minutes of sign-off and 8 minutes of
+own checks (run release-6, 2 hours 53 minutes in all).
 
 ### Own checks
 
