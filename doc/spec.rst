@@ -1361,7 +1361,10 @@ current along those rails to the corners, and the two in the middle supplied
 release-2). From release 1.1 the power grid stage lengthens each strap of the
 outer ring's net onto that ring, and joins each strap of the inner ring's net
 to its ring by a TopMetal1 jumper under the outer ring, kept 2 µm from the
-other net's TopMetal1 stripes.
+other net's TopMetal1 stripes. In run release-6 it joins 239 straps in this
+way and leaves 8 without room for a jumper, and every north supply pad feeds
+the core, 2.700 to 4.458 mA on ``VDD`` and 1.691 to 3.709 mA on ``VSS`` of the
+26.4 mA that each net draws.
 
 
 Timing budgets
