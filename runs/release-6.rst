@@ -231,8 +231,23 @@ Each stage's figures equal run release-5's, whose ECO and final stages were
 rerun with the new delay cell names: setup 0.745 ns at the slow corner and
 hold 0.033 ns at the fast corner.
 
-What was not run
-----------------
+Antenna rules without diode credit
+----------------------------------
 
-The kit's extra DRC rules ran on this GDS after the run, alone, in run
-drc-extra-2. The kit's antenna deck without its diode credit was not run.
+Sign-off's antenna class and the kit's antenna deck credit a diode that only a
+higher metal joins. With that credit taken away, the kit's deck ran on this
+run's ``final.gds`` in a scratch folder after the run, beside run
+drc-extra-2, in 19.5 minutes. It reported no marker in its 31 rule categories
+(``runs/release-6/antenna_strict.txt``), where release 1.0's GDS gave one net
+at a ratio of 200.34 (run release-1). It is not part of the flow. Commands::
+
+  D=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+  sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+      -e "s|^ *script_dir = .*|script_dir = '$D'|" $D/antenna.drc > strict.drc
+  klayout -b -r strict.drc -rd input=build/rotator/final.gds -rd topcell=rotator -rd report=antenna.lyrdb
+
+Extra DRC rules
+---------------
+
+The kit's extra DRC rules ran on this GDS after the run, alone but for the
+antenna deck above and a CI run, in run drc-extra-2.
