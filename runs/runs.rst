@@ -525,7 +525,7 @@ Records: `synth-1 <synth-1.rst>`_, `cts-4 <cts-4.rst>`_, `cts-5 <cts-5.rst>`_, `
 `signoff-4 <signoff-4.rst>`_, `bench-5 <bench-5.rst>`_, `spares-1 <spares-1.rst>`_, `cts-8 <cts-8.rst>`_,
 `synth-2 <synth-2.rst>`_, `cts-9 <cts-9.rst>`_, `cts-10 <cts-10.rst>`_, `cts-13 <cts-13.rst>`_,
 `cts-17 <cts-17.rst>`_, `diodes-1 <diodes-1.rst>`_, `parasitics-1 <parasitics-1.rst>`_,
-`drc-extra-1 <drc-extra-1.rst>`_, `release-3 <release-3.rst>`_, `release-4 <release-4.rst>`_, `release-5 <release-5.rst>`_, `release-6 <release-6.rst>`_.
+`drc-extra-1 <drc-extra-1.rst>`_, `release-3 <release-3.rst>`_, `release-4 <release-4.rst>`_, `release-5 <release-5.rst>`_, `release-6 <release-6.rst>`_, `drc-extra-2 <drc-extra-2.rst>`_.
 
 From cts-1 on, clocks are propagated, each corner is timed in a session of
 its own, and the rows give the slow corner's setup and both corners' hold.

@@ -38,8 +38,9 @@ fixed in the flow before run release-6.
 | release-4 | f2a3c40 | SIGNOFF FAIL on clocks alone, 28 classes passed | a capture register at the start of scan chain 6, 1.305 ns from the shift mode's mean clock arrival against 1.2 ns | commit d6141ce, passed in release-5 and release-6 |
 | release-5 | d6141ce | SIGNOFF FAIL on every class that reads the final netlist | a top-level ECO net named `9_eco_hold_net_38`, which `write_verilog` leaves unescaped | commit 78ba33c, with `make check-netlist` before sign-off, passed in release-6 |
 
-The kit's extra DRC rules have not yet run on the release 1.1 GDS. On release
-1.0's layout they pass (run drc-extra-1).
+Sign-off's DRC with the kit's extra rules passes on the release 1.1 GDS (run
+drc-extra-2), as it does on release 1.0's (run drc-extra-1), with no marker
+outside the kit's cells.
 
 The hand-off views, the pad list, the scan chain order and the timing of every
 mode and corner come from the release database with `make views`, `make
@@ -74,7 +75,7 @@ sign-off's bench class gave again in release-6.
 | Power on the workload, typical corner | at most 55 mW | 45.31 mW, with 1.116 mm² of cells | release-6 |
 | Scan | 8 chains, lengths within 5% | 992 and 993 flops, 0.1% apart; shift simulation passes on the final netlist | release-6 |
 | Routing on Metal1 to Metal5 | no router or antenna violation | 0 and 0 | release-6 |
-| DRC with density rules, seal ring and fill | clean, no waiver | clean with the kit's main and density rules; the extra rules not yet run on release 1.1, and clean on release 1.0 | release-6, drc-extra-1 |
+| DRC with density rules, seal ring and fill | clean, no waiver | clean with the kit's main and density rules, and with the extra rules in a run of their own | release-6, drc-extra-2 |
 | LVS | clean | pass, 26 of 26 items | release-6 |
 | Supply connection of every cell | every supply pin on its net | pass | release-6 |
 | Static IR drop | 3% of the supply on each rail | 0.25% on VDD, 0.29% on VSS | release-6 |
@@ -157,7 +158,7 @@ You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Y
 | `make scan-order` | Traces every scan chain in the final database and writes the chain order file for the tester |
 | `make timing-reports` | Times every mode at the slow, typical and fast corners on sign-off's parasitics, into `build/rotator/timing/` |
 | `make signoff-early` | Runs sign-off's early checks on the placed design |
-| `signoff run signoff/rotator_extra.toml --only drc --out DIR` | Runs sign-off's DRC with the kit's extra rules, from a configuration with the same limits; about 2 hours 20 minutes on eight cores, so run it alone (run drc-extra-1) |
+| `signoff run signoff/rotator_extra.toml --only drc --out DIR` | Runs sign-off's DRC with the kit's extra rules, from a configuration with the same limits; about 2 hours on eight cores, so run it alone (runs drc-extra-1 and drc-extra-2) |
 | `make signoff` | Builds the GDS, runs `signoff run signoff/rotator.toml --record` alone, then every own check below with its failing case; fails unless the verdict is SIGNOFF PASS and every check passes |
 | `make unit-bench` | Builds and runs the six unit testbenches in `tb/unit/` |
 | `make power-groups` | Sums sign-off's instance powers by cell group, clock tree role, flop unit and register group (`SIGNOFF_DIR=...` reads another sign-off run) |
