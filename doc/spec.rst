@@ -1028,8 +1028,9 @@ The drive-4 tree therefore saves 19.82 mW (*estimate*). The saving of the gates
 above adds to it, because the gates' figures already take each leaf as an
 ``sg13g2_buf_4``. The gates are sinks of the tree with subtrees of their own,
 so the trunk above them has fewer free sinks to reach than in run cts-8. The
-estimate counts no saving for that. The tree with the gates has not yet been
-routed.
+estimate counts no saving for that. On the routed wires of run release-6, the
+tree, the gates and the other cells on clock nets take 5.97 mW of sign-off's
+power on the workload.
 
 Expected total
 --------------
