@@ -515,8 +515,9 @@ release 1.0 the chip takes 94.0 mW (run release-2), and two thirds of that is
 the clock network of the core. Release 1.1 recovers clock power in two ways.
 Integrated clock gates stop the clock of registers that load in few cycles, and
 the clock tree is built of smaller buffers without dummy loads. The sign-off
-goal for ``power_mw`` is at most 75 mW, 20% below release 1.0, tightened to
-55 mW by the derivation below. The goal is never loosened.
+goal for ``power_mw`` was at most 75 mW, 20% below release 1.0, tightened to
+55 mW by the derivation below and then to 48 mW from release 1.1's measured
+figure. The goal is never loosened.
 
 Release 1.0 figures
 -------------------
@@ -1076,6 +1077,18 @@ been measured on routed wires:
   puts the chip near 48 mW, and the largest gated groups (the half ports, the
   active list, the bucket pass pipeline and the BIST) open in 20 to 56% of the
   cycles.
+
+Goal from release 1.1
+---------------------
+
+Runs release-3 to release-6 measured 45.06 to 45.31 mW, so the margin of the
+derivation above was not needed. The goal is now 48 mW, the 45.31 mW of run
+release-6 plus a margin of 2.7 mW (6%). The margin covers the spread between
+runs of the same design, which was 0.25 mW, and changes in the metal layers
+alone, such as the metal revisions of section Metal revisions in the
+integration notes, whose few cells switch only on register reads. A change
+that needs more than the margin is a change of the design and gets its own
+derivation.
 
 
 Resets

@@ -1,17 +1,10 @@
 # Band rotator sign-off, common part
 
+# Every configuration that includes this part names its own design
+# description, build folder and files, since an included value cannot be set
+# again.
 include = "signoff/rotator.limits.toml"
-design = "design.json"
 patience = 4
-
-# The flow's build folder; -D build=... judges another
-[vars]
-build = "build/rotator"
-
-[files]
-synth = "$build/1_2_yosys.v"
-odb = "$build/final.odb"
-gds = "$build/final.gds"
 
 # Corners, with the pads' Liberty beside the kit's cells
 [[corner]]

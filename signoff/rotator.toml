@@ -1,6 +1,16 @@
 # Band rotator sign-off
 
 include = "signoff/rotator.common.toml"
+design = "design.json"
+
+# The flow's build folder; -D build=... judges another
+[vars]
+build = "build/rotator"
+
+[files]
+synth = "$build/1_2_yosys.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # Decks
 # The kit's extra rules are left out, as a release run does above 10,000
@@ -8,9 +18,9 @@ include = "signoff/rotator.common.toml"
 [decks]
 extra_rules = false
 
-# Power on the workload: 20% below release 1.0's 94.0 mW is 75 mW, and the
-# derivation of the Band rotator specification, section Power, tightens it to
-# 55 mW
+# Power on the workload: 20% below release 1.0's 94.0 mW is 75 mW, which the
+# Band rotator specification, section Power, tightens to 55 mW and then to
+# 48 mW, release 1.1's 45.3 mW with a margin of 6%
 [[goal]]
 figure = "power_mw"
-max = 55
+max = 48

@@ -2,6 +2,16 @@
 
 include = "signoff/rotator.common.toml"
 name = "rotator"
+design = "design.json"
+
+# The flow's build folder; -D build=... judges another
+[vars]
+build = "build/rotator"
+
+[files]
+synth = "$build/1_2_yosys.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # Decks
 # Run with --only drc and an --out of its own, alone on the machine: the two
