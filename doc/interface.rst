@@ -405,7 +405,10 @@ result and not ``OVERFLOW_BAND``.
    * - 0x0B
      - ``OVERFLOW_BAND``
      - Band of the latest active-list overflow
-   * - 0x0C to 0x7F
+   * - 0x0C
+     - ``REVISION``
+     - Metal revision
+   * - 0x0D to 0x7F
      -
      - Read 0, writes ignored
 
@@ -670,6 +673,37 @@ OVERFLOW_BAND (0x0B)
      - Number of the band whose active list overflowed most recently, as
        counted under Normal operation. It is written when ``LIST_OVERFLOW`` is
        set and keeps its value until the next active-list overflow or ``rst_n``.
+
+REVISION (0x0C)
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 62
+
+   * - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - [3:0]
+     - RO
+     - By release
+     - Metal revision of the chip
+
+.. list-table:: Metal revision by release
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Release
+     - ``REVISION``
+   * - 1.0 and 1.1
+     - 0
+   * - 1.2
+     - 1
+
+Releases 1.0 and 1.1 have no register at 0x0C, and the address reads 0 there
+as an unused one. You can therefore read 0x0C on every release to tell release
+1.2 from the earlier ones. A write to 0x0C is ignored.
 
 
 Interrupt and status
