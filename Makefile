@@ -107,19 +107,26 @@ check-floorplan-fails: place
 
 # Own checks of the netlist and layout
 # Each check has a target that passes only when the check fails on a faulty
-# input from tests/cases, with the failure that the fault should cause.
+# input from tests/cases, with the failure that the fault should cause. The
+# checks of a metal revision run with BUILD_DIR and SIGNOFF_NAME set to its
+# folder and configuration, and FINAL_STAGE and STITCH_STAGE to the target
+# that makes its final database.
+FINAL_STAGE = final
+STITCH_STAGE = stitch
+SIGNOFF_NAME = rotator
 FOUR_STATE_NETLIST = $(BUILD_DIR)/final.v
 FOUR_STATE_SIM = scripts/four_state_sim --netlist $(FOUR_STATE_NETLIST)
+SCAN_NETLIST = $(BUILD_DIR)/5_stitch.v
 CHECK_SCAN = scripts/check_scan.py --chains $(REPORTS)/scan_chains.txt --order $(REPORTS)/scan_order.txt \
-  --netlist $(BUILD_DIR)/5_stitch.v
+  --netlist $(SCAN_NETLIST)
 .PHONY: four-state-sim four-state-sim-fails check-scan check-scan-fails check-floorplan-outline-fails \
   check-routing-layers check-routing-layers-fails
 
 # Control outputs known after reset, in a four-state simulation of the netlist
-four-state-sim: final
+four-state-sim: $(FINAL_STAGE)
 	@$(FOUR_STATE_SIM) --work build/four_state_sim
 
-four-state-sim-fails: final
+four-state-sim-fails: $(FINAL_STAGE)
 	@mkdir -p build/four_state_sim_broken
 	@if $(FOUR_STATE_SIM) --work build/four_state_sim_broken --change tests/cases/four_state_undriven_valid.sed \
 	    | tee build/four_state_sim_broken/run.log; then \
@@ -131,10 +138,10 @@ four-state-sim-fails: final
 	fi
 
 # Scan chain count, balance, ends and coverage
-check-scan: stitch
+check-scan: $(STITCH_STAGE)
 	@$(CHECK_SCAN)
 
-check-scan-fails: stitch
+check-scan-fails: $(STITCH_STAGE)
 	@mkdir -p build/check_scan_broken
 	@for case in "scan_unbalanced:FAIL: lengths" "scan_ends_on_synchronizer:FAIL: chain 7 ends on"; do \
 	  name=$${case%%:*}; expected=$${case#*:}; \
@@ -152,14 +159,14 @@ check-scan-fails: stitch
 # feed points, and solved again with one join for each cell's supply terminal,
 # since the IR solver's own joins short the Metal1 rails under wide cells (see
 # scripts/solve_supply). Each net's network takes an openroad session of its own.
-CURRENT_DIR = build/signoff/rotator/ir
+CURRENT_DIR = build/signoff/$(SIGNOFF_NAME)/ir
 SUPPLY_DIR = $(BUILD_DIR)/supply
 SUPPLY_NETS = VDD VSS
 CURRENT_DENSITY_OPTIONS = --nets VDD,VSS --def $(BUILD_DIR)/final.def \
   --lef $(IHP_DIR)/lef/sg13g2_tech.lef $(IHP_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 .PHONY: supply-currents check-current-density check-current-density-fails
 
-supply-currents: final
+supply-currents: $(FINAL_STAGE)
 	@mkdir -p $(SUPPLY_DIR) $(LOGS)
 	@echo "supply-currents: writing the supply networks"
 	@printf "NET=%s\n" $(SUPPLY_NETS) \
@@ -193,10 +200,10 @@ check-current-density-fails: supply-currents
 # Signal wires on Metal1 to Metal5, and pins above them only on bond pads
 # The specification's limits leave the signal layers to this check, since
 # every signal port is a bond pad on TopMetal2.
-check-routing-layers: final
+check-routing-layers: $(FINAL_STAGE)
 	@scripts/check_routing_layers --def $(BUILD_DIR)/final.def
 
-check-routing-layers-fails: final
+check-routing-layers-fails: $(FINAL_STAGE)
 	@mkdir -p build/check_routing_layers
 	@if scripts/check_routing_layers --def $(BUILD_DIR)/final.def --change tests/cases/routing_layers_topmetal.sed \
 	    --work build/check_routing_layers | tee build/check_routing_layers/run.log; then \
@@ -213,10 +220,10 @@ check-routing-layers-fails: final
 # release-5, after the GDS, so the sign-off target reads it back first.
 READ_NETLIST = scripts/read_netlist
 .PHONY: check-netlist check-netlist-fails
-check-netlist: final
+check-netlist: $(FINAL_STAGE)
 	@$(READ_NETLIST) $(BUILD_DIR)/final.v
 
-check-netlist-fails: final
+check-netlist-fails: $(FINAL_STAGE)
 	@mkdir -p build/check_netlist_broken
 	@sed -f tests/cases/netlist_digit_name.sed $(BUILD_DIR)/final.v > build/check_netlist_broken/final.v
 	@if $(READ_NETLIST) build/check_netlist_broken/final.v | tee build/check_netlist_broken/run.log; then \
@@ -308,7 +315,7 @@ stitch: place
 # on a broken chain and on a clock gate that stays closed in shift
 SCAN_SIM = scripts/scan_shift --netlist $(BUILD_DIR)/final.v --chains $(REPORTS)/scan_chains.txt \
   --order $(REPORTS)/scan_order.txt --threads $(SCAN_THREADS)
-scan-sim: final
+scan-sim: $(FINAL_STAGE)
 	@$(SCAN_SIM) --work $(BUILD_DIR)/scan_shift
 	@if $(SCAN_SIM) --work $(BUILD_DIR)/scan_shift_broken --break-chain 3; then \
 	  echo "scan-sim: the simulation passed a broken chain"; exit 1; \
@@ -359,7 +366,7 @@ KIT_KLAYOUT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/k
 GDS_INPUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
   $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(foreach macro,$(EDGE_MACRO) $(LINK_MACRO) $(TABLE_MACRO),$(SRAM_DIR)/gds/$(macro).gds)
 EMPTY_CELLS = RM_IHPSG13_.P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
-gds: final
+gds: $(FINAL_STAGE)
 	@$(STAGE) $(STAMPS)/gds_merge $(BUILD_DIR)/final_merged.gds $(LOGS)/gds_merge.log \
 	  "$(STAMPS)/final" sh -c '\
 	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
@@ -399,12 +406,19 @@ layout-picture: gds
 # Sign-off of the routed design, then every own check
 # The sign-off command peaks at about 25 GB, so it runs alone, after the flow.
 # Every check runs even when an earlier one fails, and the target fails when
-# the verdict is not SIGNOFF PASS or any check fails.
+# the verdict is not SIGNOFF PASS or any check fails. Release 1.1 is signed
+# off first, then its metal revision.
 OWN_CHECKS = check-netlist-fails check-floorplan check-floorplan-fails check-floorplan-outline-fails check-scan check-scan-fails \
   scan-sim four-state-sim four-state-sim-fails check-routing-layers check-routing-layers-fails \
   check-current-density check-current-density-fails pad-list pad-list-fails scan-order scan-order-fails
-.PHONY: signoff
-signoff: layout-picture check-netlist
+.PHONY: signoff signoff-release signoff-revision
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-revision || status=1; \
+	exit $$status
+
+signoff-release: layout-picture check-netlist
 	@status=0; \
 	signoff run signoff/rotator.toml --record 2>&1 | tee build/signoff.log; \
 	if grep -q "^SIGNOFF PASS" build/signoff.log; then \
@@ -422,12 +436,119 @@ signoff: layout-picture check-netlist
 	done; \
 	exit $$status
 
+# Metal revision 1 on release 1.1's final database
+# The change adds the REVISION register on spare cells and routes only the
+# nets that it touches (eco/revision_edit.tcl and eco/route_revision.py).
+# The patches in eco/ make the release 1.2 RTL, model and testbench in a copy,
+# which synthesis and sign-off read. The release 1.1 database is never
+# written. The revision's own checks run with the folder and configuration
+# set in REVISION_BUILD.
+RELEASE_DIR := $(abspath build/rotator)
+REVISION_DIR := $(abspath build/rotator_rev1)
+REVISION_STAMPS = $(REVISION_DIR)/stamps
+REVISION_LOGS = $(REVISION_DIR)/logs
+REVISION_RTL = $(REVISION_DIR)/source/rtl/rotator_pkg.sv \
+  $(filter-out %/rotator_pkg.sv,$(patsubst rtl/%,$(REVISION_DIR)/source/rtl/%,$(RTL)))
+REVISION_BUILD = BUILD_DIR=$(REVISION_DIR) FINAL_STAGE=revision-stages STITCH_STAGE=revision-stages \
+  SIGNOFF_NAME=rotator_rev1 SCAN_NETLIST=$(REVISION_DIR)/final.v
+REVISION_CHECKS = check-netlist check-netlist-fails check-scan check-scan-fails scan-sim four-state-sim \
+  four-state-sim-fails check-routing-layers check-routing-layers-fails check-current-density \
+  check-current-density-fails pad-list pad-list-fails scan-order scan-order-fails compare-gds compare-gds-fails \
+  revision-bench-fails
+.PHONY: revision revision-source revision-synth revision-stages compare-gds compare-gds-fails revision-bench-fails
+
+# Patch a copy of the RTL, model and testbench
+revision-source:
+	@eco/make_source build/rotator_rev1
+
+# Synthesize the patched RTL for the equivalence check
+revision-synth: revision-source
+	@$(STAGE) $(REVISION_STAMPS)/synth $(REVISION_DIR)/1_2_yosys.v $(REVISION_LOGS)/1_synth.log \
+	  "$(RTL) eco/register_bank.patch flow/config.mk $(FLOW_SDC)" \
+	  sh -c 'rm -f $(REVISION_DIR)/1_*; $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=flow/config.mk RESULTS_DIR=$(REVISION_DIR) LOG_DIR=$(REVISION_LOGS) \
+	    REPORTS_DIR=$(REVISION_DIR)/reports OBJECTS_DIR=$(REVISION_DIR)/objects \
+	    VERILOG_FILES="$(REVISION_RTL)" synth'
+
+# Build release 1.1, then the revision
+revision: final
+	@$(MAKE) --no-print-directory revision-stages
+
+# Change the netlist, route the changed nets and write the final views
+revision-stages: revision-synth
+	@$(STAGE) $(REVISION_STAMPS)/edit $(REVISION_DIR)/revision_edit.odb $(REVISION_LOGS)/revision_edit.log \
+	  "$(RELEASE_DIR)/stamps/final eco/revision_edit.tcl" \
+	  env BUILD_DIR=$(REVISION_DIR) START_DATABASE=$(RELEASE_DIR)/final.odb $(OPENROAD) eco/revision_edit.tcl
+	@grep "^revision:" $(REVISION_LOGS)/revision_edit.log | tail -1
+	@$(STAGE) $(REVISION_STAMPS)/route $(REVISION_DIR)/revision_routed.odb $(REVISION_LOGS)/revision_route.log \
+	  "$(REVISION_STAMPS)/edit eco/route_revision.py" \
+	  env BUILD_DIR=$(REVISION_DIR) START_DEF=$(RELEASE_DIR)/final.def \
+	    openroad -python -threads $(ROUTE_THREADS) -no_init -no_splash -exit eco/route_revision.py
+	@grep "^revision routing:" $(REVISION_LOGS)/revision_route.log | grep -v "statements spliced"
+	@$(STAGE) $(REVISION_STAMPS)/final $(REVISION_DIR)/final.odb $(REVISION_LOGS)/final.log \
+	  "$(REVISION_STAMPS)/route eco/revision_final.tcl scripts/scale_spef.py $(COMMON)" \
+	  env BUILD_DIR=$(REVISION_DIR) $(OPENROAD_ROUTE) eco/revision_final.tcl
+	@grep "^nets over the antenna rules" $(REVISION_LOGS)/final.log
+	@mkdir -p $(REVISION_DIR)/reports
+	@cp $(RELEASE_DIR)/reports/scan_chains.txt $(RELEASE_DIR)/reports/scan_order.txt $(REVISION_DIR)/reports/
+	@$(MAKE) --no-print-directory stage-report STAGE_NAME=final $(REVISION_BUILD)
+
+# Sign off the revision, then run its own checks
+signoff-revision: revision
+	@$(MAKE) --no-print-directory layout-picture check-netlist $(REVISION_BUILD)
+	@status=0; \
+	signoff run signoff/rotator_rev1.toml --record 2>&1 | tee build/signoff_rev1.log; \
+	if grep -q "^SIGNOFF PASS" build/signoff_rev1.log; then \
+	  echo "signoff-revision: SIGNOFF PASS"; \
+	else \
+	  echo "signoff-revision: FAIL: $$(grep -m1 '^SIGNOFF' build/signoff_rev1.log || echo 'no verdict')"; status=1; \
+	fi; \
+	for check in $(REVISION_CHECKS); do \
+	  echo "signoff-revision: running $$check"; \
+	  if $(MAKE) --no-print-directory $$check $(REVISION_BUILD); then \
+	    echo "signoff-revision: $$check passed"; \
+	  else \
+	    echo "signoff-revision: FAIL: $$check"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Compare release 1.1's and the revision's GDS on every layer that the
+# revision leaves alone, fill included
+REVISION_LAYERS = Metal1 Via1 Metal2 Via2 Metal3
+COMPARE_GDS = klayout -b -r scripts/compare_gds.py -rd reference=$(RELEASE_DIR)/final.gds -rd skip="$(REVISION_LAYERS)"
+compare-gds:
+	@$(COMPARE_GDS) -rd changed=$(REVISION_DIR)/final.gds
+
+# Show the comparison failing on one front-end fill tile moved and on one
+# cell moved
+compare-gds-fails:
+	@mkdir -p build/compare_gds_broken
+	@for case in "gds_moved_fill:FAIL: Activ.filler" "gds_moved_cell:FAIL: Activ.drawing"; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  klayout -b -r tests/cases/$$name.py -rd input=$(REVISION_DIR)/final.gds \
+	    -rd output=build/compare_gds_broken/$$name.gds > build/compare_gds_broken/$$name.make.log 2>&1 \
+	    || { cat build/compare_gds_broken/$$name.make.log; exit 1; }; \
+	  if $(COMPARE_GDS) -rd changed=build/compare_gds_broken/$$name.gds | tee build/compare_gds_broken/$$name.log; then \
+	    echo "compare-gds-fails: the comparison passed $$name"; exit 1; \
+	  elif ! grep -q "^$$expected" build/compare_gds_broken/$$name.log; then \
+	    echo "compare-gds-fails: the comparison failed on $$name, but without \"$$expected\""; exit 1; \
+	  else \
+	    echo "compare-gds-fails: the comparison failed on $$name as expected"; \
+	  fi; \
+	done; \
+	rm -f build/compare_gds_broken/*.gds
+
+# Show the release 1.2 bench failing on release 1.1's register bank
+revision-bench-fails:
+	@eco/bench_fails --out $(abspath build/signoff/revision_bench_fails)
+
 # Power by cell group and flop unit, from sign-off's power item
 # The clock tree cells are found by the names that the tree builder and
 # flow/cts.tcl give them. Sign-off's clocks.log adds the repair buffers and
 # multiplexers on clock nets, and the total must repeat sign-off's power_mw.
 # SIGNOFF_DIR=... reads another sign-off run.
-SIGNOFF_DIR = build/signoff/rotator
+SIGNOFF_DIR = build/signoff/$(SIGNOFF_NAME)
 POWER_DIR = $(SIGNOFF_DIR)/power
 POWER_GROUPS = scripts/power_groups.py
 .PHONY: power-groups power-groups-fails
@@ -616,11 +737,11 @@ views-outside-fails:
 
 # Pad list and bond plan, checked against the specification's pad order
 PAD_LIST = $(OPENROAD_HANDOFF) scripts/pad_list.tcl
-pad-list: final
+pad-list: $(FINAL_STAGE)
 	@PAD_LIST_DIR=$(VIEWS) $(PAD_LIST) 2>&1 | grep -v "^\[INFO ODB"
 	@cat $(VIEWS)/pad_list.txt
 
-pad-list-fails: final
+pad-list-fails: $(FINAL_STAGE)
 	@mkdir -p build/pad_list_broken
 	@if PAD_LIST_DIR=$(abspath build/pad_list_broken) PAD_LIST_CHANGES=$(CURDIR)/tests/cases/pad_list_swapped_south.tcl \
 	    $(PAD_LIST) 2>&1 | grep -v "^\[INFO ODB" | tee build/pad_list_broken/run.log; then \
@@ -634,12 +755,12 @@ pad-list-fails: final
 # Scan chain order for the tester, traced in the final database and checked
 # against the stitching stage's record
 SCAN_ORDER = SCAN_DATABASE=$(BUILD_DIR)/final.odb $(OPENROAD_HANDOFF) scripts/scan_order.tcl
-scan-order: final
+scan-order: $(FINAL_STAGE)
 	@mkdir -p $(VIEWS)
 	@SCAN_ORDER_FILE=$(VIEWS)/rotator_scan_order.txt $(SCAN_ORDER) 2>&1 | grep -v "^\[INFO ODB"
 	@grep "^#" $(VIEWS)/rotator_scan_order.txt
 
-scan-order-fails: final
+scan-order-fails: $(FINAL_STAGE)
 	@mkdir -p build/scan_order_broken
 	@sed -f tests/cases/scan_ends_on_synchronizer.sed $(REPORTS)/scan_order.txt > build/scan_order_broken/scan_order.txt
 	@if SCAN_ORDER_RECORD=$(abspath build/scan_order_broken/scan_order.txt) \
@@ -653,7 +774,7 @@ scan-order-fails: final
 	fi
 
 # Setup and hold of every mode and corner on sign-off's parasitics
-timing-reports: final
+timing-reports: $(FINAL_STAGE)
 	@mkdir -p $(BUILD_DIR)/timing $(LOGS)
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  echo MODE=$$mode CORNER=$$corner; done; done \
