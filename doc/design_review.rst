@@ -998,3 +998,154 @@ register, was not made, because the design is not changed to remove a mutant.
 Mutant 98 of the draw on the packed copy, which held the input FIFO's own write
 condition at 1, is not in the release draw. It changes a word only when a word
 arrives while the FIFO is full, which the interface forbids.
+
+
+Metal revision 1
+================
+
+Release 1.2 adds the ``REVISION`` register on spare cells, by a change of the
+metal layers of release 1.1 alone (the Band rotator integration notes, section
+Metal revisions). Two readings of the plan were made by reviewers who had no
+part in it, before the change script was written. The first read the plan of
+the sign-off configuration and the own checks. The second read the chosen
+gates, nets and layers against the requirements, the Band rotator interface
+and the SPI slave's RTL, and worked cases through them on release 1.1's final
+netlist and DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - E1
+     - serious
+     - The plan put the changed layers in ``[frozen] layers``. The class
+       compares what ``[frozen]`` names and fails on any shape that only one
+       side has, so a correct change that routes on Metal2 fails on that
+       layer, and the layers that must be held are never compared.
+     - ``layers`` lists every routing and cut layer that the change leaves
+       alone (Cont, Via3 to TopVia2, Metal4 to TopMetal2). The changed layers
+       and their masks are listed in the integration notes.
+     - sign-off's ``frozen`` class on the revision
+     -
+   * - E2
+     - serious
+     - The common sign-off part set ``design``, ``[vars]`` and ``[files]``,
+       and an included value cannot be set again, so a revision configuration
+       that includes it and names its own files stops with SIGNOFF ERROR. Left
+       so, the bench runs the release 1.1 testbench, which expects 0 at 0x0C,
+       and ``rtl`` compares with the unpatched register bank.
+     - The common part sets no file. ``signoff/rotator.toml`` and
+       ``signoff/rotator_extra.toml`` name theirs, and
+       ``signoff/rotator_rev1.toml`` names the patched design description,
+       netlist, database and GDS under ``build/rotator_rev1``.
+     - sign-off's ``bench``, ``gatesim``, ``equiv`` and ``rtl`` classes on the
+       revision
+     -
+   * - E3
+     - serious
+     - With ``make signoff`` signing off only the revision, the own current
+       density check reads ``build/signoff/rotator/ir``, which a clean run
+       lacks, or which a release 1.1 run left, so it judges the wrong currents.
+       With the name ``rotator``, ``--record`` replaces release 1.1's rows in
+       ``runs/signoff.csv``.
+     - ``make signoff`` signs off release 1.1 with ``signoff/rotator.toml``
+       and then the revision with ``signoff/rotator_rev1.toml --record`` under
+       the name ``rotator_rev1``, and each own check takes the sign-off and
+       build folders of the configuration that it follows.
+     - the revision's own checks in ``make signoff``
+     -
+   * - E4
+     - minor
+     - The front-end fill keeps 1.6 µm from every instance not named
+       ``sg13g2_*``, vias among them, and is drawn into the GDS after the
+       database. A new via near a row end removes a fill tile, so Activ and
+       GatPoly change while ``frozen``'s ``base_layers``, which compares the
+       database, passes.
+     - ``make compare-gds`` compares release 1.1's and 1.2's final GDS on
+       every layer but the five that the revision changes, fill included, and
+       ``make compare-gds-fails`` shows it failing on one fill tile moved and
+       on one cell moved.
+     - ``make compare-gds`` in ``make signoff``
+     -
+   * - M1
+     - serious
+     - The plan took bits 6:4 from the register bank's own decode ``_0141_``,
+       which already drives eight loads, the limit of the kit's Liberty and of
+       sign-off's fanout items. A ninth load fails them in every mode and
+       corner.
+     - Bits 6:4 come from the SPI slave's address inverters (``u_core/_364_``,
+       ``_362_``, ``_377_``, two loads each), through a third NAND2 from
+       cluster r06c07, and bits 3:2 from a NAND2 of ``read_address[2]`` and
+       ``read_address[3]``, which then drives eight loads. The change script
+       stops on a net with more than eight loads.
+     - sign-off's ``electrical`` class on the revision
+     -
+   * - M2
+     - serious
+     - ``_0141_`` has a 6 µm Metal4 jog with three Via3 cuts. Routing it again
+       whole on Metal1 to Metal3 removes shapes on two layers that the
+       revision must leave alone, and both ``frozen`` and the GDS comparison
+       fail.
+     - With M1's fix ``_0141_`` is not touched. The routing script lists the
+       release 1.1 layers of every changed net and stops if one has a shape
+       above Metal3.
+     - sign-off's ``frozen`` class, ``make compare-gds``
+     -
+   * - M3
+     - minor
+     - The patched testbench read 0x0C, 0x0D, 0x40 and 0x7F only. A decode
+       wired without bit 1 reads 1 at 0x0E, and one without bits 6:4 reads 1
+       at 0x1C to 0x7C in steps of 0x10. Both pass that bench, and only
+       ``equiv`` catches them.
+     - The patched testbench reads every address from 0x0D to 0x7F and
+       expects 0.
+     - ``+test=registers`` and sign-off's ``gatesim`` on the revision
+     -
+   * - M4
+     - minor
+     - After revision 1 no multiplexer or NOR2 is left within 200 µm of the
+       read multiplexer, and the plan did not say how a later revision raises
+       ``REVISION``.
+     - The integration notes give the free spares near the register bank and
+       the connections that revision 2 edits.
+     - the next metal revision
+     -
+   * - M5
+     - minor
+     - The first routing of the revision stopped with two shorts at the output
+       pin of ``spare_r06c08_nand2``. In release 1.1 the Metal2 wire of
+       ``_0166_`` runs over that pin, which then had no net, and the held wire
+       leaves the router no access. Any spare's output pin can be covered so.
+     - ``_0166_`` is routed again with the changed nets, on Metal1 to Metal3
+       as before, which makes 16 changed nets.
+     - the revision's routing stage (no violation left)
+     -
+
+The second reading found the logic sound at every address. It evaluated the
+43-cell cone of ``u_core/read_data[0]`` in release 1.1's final netlist at all
+128 read addresses with 200 random settings of its nine register inputs each.
+The old bit 0 can be 1 only at 0x01 to 0x03, 0x05 to 0x09 and 0x0B, never where
+bits 3:2 are both one, so the revision's multiplexer gives the old bit or
+(address = 0x0C) everywhere. In the SPI slave the read address is the command
+register, which shifts for the last time at the eighth ``spi_sclk`` edge, and
+the shift register loads the read data at the ninth, so the decode has one
+period of 50 ns less the 1.5 ns uncertainty. Release 1.1 has 44.66 ns of slack
+on that path at the slow corner, and the revision's detour of about 470 µm of
+wire costs about 1 ns. Every new path ends at ``shift[1]`` through
+``u_core/_745_`` and is longer than the path beside it, so hold there cannot
+get worse. For antennas the kit allows a cumulative ratio of 200 on Metal1 to
+Metal3, and far more where the driver's diffusion joins on the same layer, so
+long Metal3 runs pass, and only a Metal2 piece of more than about 226 µm that
+reaches its driver through Metal3 alone could break the rule. The change's
+final stage therefore checks antennas and stops on any net over the rules.
+Release 1.1's GDS holds no Activ or GatPoly fill within 200 µm of the change,
+because the rows there are full of cells. The r06c08 tie-low cell keeps its
+inverter, the tie nets are routed again whole, so no piece of their old wires
+is left, and the r06c09 flop stays on its chain with its clock, scan and
+output nets held.

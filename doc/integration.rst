@@ -954,3 +954,154 @@ so the chain order stays as ``make scan-order`` reports it, and the fix adds
 its own loads to ``Q``. A fix that takes a spare flop off its chain must join
 the flop before it to the flop after it, and the chain is then one flop
 shorter.
+
+
+Metal revisions
+===============
+
+Release 1.2 is release 1.1 with metal revision 1. It adds the read-only
+``REVISION`` register at SPI address 0x0C (the Band rotator interface, section
+Register map), which reads 1 where releases 1.0 and 1.1 read 0, and changes
+nothing else. The base layers, the placement, the clock tree, the pads and
+every wire outside the change are those of release 1.1.
+
+How the revision is built
+-------------------------
+
+``make revision`` builds release 1.1's final database and then changes a copy
+of it in three stages, which write ``build/rotator_rev1``:
+
+#. ``eco/revision_edit.tcl`` reconnects the spare cells below, takes the wires
+   off every net whose pins change, and stops if a net would drive more than
+   eight loads.
+#. ``eco/route_revision.py`` routes those nets on Metal2 and Metal3, with
+   Metal1 for pin access alone. It reads the changed design from its DEF into
+   a scratch database, turns every net with a shape within 60 µm of the change
+   into a special net whose shapes the router cannot move, routes, and copies
+   the new wires into the changed database statement by statement. It stops
+   if a changed net had a wire above Metal3 in release 1.1, since routing it
+   again would change a layer that the revision must leave alone, or if the
+   router leaves a violation.
+#. ``eco/revision_final.tcl`` checks placement and antennas (a metal revision
+   cannot add a diode, so any net over the rules stops it) and writes the
+   final database, netlist and extracted wires. The fill cells stay as
+   release 1.1 placed them.
+
+The GDS is made from the changed DEF by the same seal ring and fill scripts as
+release 1.1's. The patches in ``eco/`` make the release 1.2 register bank,
+model and testbench in ``build/rotator_rev1/source``, which synthesis and
+sign-off read (``signoff/rotator_rev1.toml``). The tree's ``rtl/``, ``model/``
+and ``tb/`` keep release 1.1's text, so ``make`` still builds release 1.1
+exactly.
+
+Revision 1 logic
+----------------
+
+Every address whose bits 3:2 are both one is unmapped, so the register bank's
+read multiplexer gives 0 there. Revision 1 puts a multiplexer after the old
+bit 0 of the read data, which passes the old bit everywhere but at those
+addresses, and there passes a decode of bits 6:4 and 1:0, which is 1 at 0x0C
+alone.
+
+.. list-table:: Spare cells of revision 1
+   :header-rows: 1
+   :widths: 24 16 38 22
+
+   * - Instance
+     - Cell
+     - Inputs
+     - Output net
+   * - ``spare_r06c07_nand2``
+     - ``sg13g2_nand2_1``
+     - ``u_core/_364_`` (bit 4 inverted), ``u_core/_362_`` (bit 5 inverted)
+     - ``revision_bits_5_4_set``
+   * - ``spare_r06c08_nand2``
+     - ``sg13g2_nand2_1``
+     - ``u_core/_377_`` (bit 6 inverted), ``_0164_`` (bits 1:0 zero)
+     - ``revision_bits_6_1_0_set``
+   * - ``spare_r06c08_nor2``
+     - ``sg13g2_nor2_1``
+     - ``revision_bits_5_4_set``, ``revision_bits_6_1_0_set``
+     - ``revision_decode``
+   * - ``spare_r06c09_nand2``
+     - ``sg13g2_nand2_1``
+     - ``u_core/read_address[2]``, ``u_core/read_address[3]``
+     - ``revision_block_n``
+   * - ``spare_r06c09_mux2``
+     - ``sg13g2_mux2_1``
+     - ``A0`` ``revision_decode``, ``A1`` ``read_data_0_table``, ``S``
+       ``revision_block_n``
+     - ``u_core/read_data[0]``
+
+New nets without a ``u_core/`` prefix are in ``u_core/u_register_bank/``.
+``read_data_0_table`` is the old bit 0, which ``u_core/u_register_bank/_0677_``
+drove onto ``u_core/read_data[0]`` in release 1.1. The register bank's own
+decode of bits 6:4, ``_0141_``, already drives the eight loads that Liberty
+allows, so the SPI slave's address inverters give those bits.
+
+Nets and layers changed
+-----------------------
+
+Revision 1 routes 16 nets, and no other wire changes. They are the four
+nets that the spare gates drive, ``read_data_0_table``,
+``u_core/read_data[0]`` (its driver moved), the six nets that gain a load
+(``u_core/_364_``, ``u_core/_362_``, ``u_core/_377_``, ``_0164_``,
+``u_core/read_address[2]`` and ``u_core/read_address[3]``), the tie-low nets
+of clusters r06c07, r06c08 and r06c09, which lose loads, and ``_0166_``. In release 1.1 the
+Metal2 wire of ``_0166_`` runs over the output pin of ``spare_r06c08_nand2``,
+which then had no net, and the router has no access to that pin until the
+wire moves. Every one of these nets lay on Metal1 to Metal3 in release 1.1.
+
+The revision changes five masks, and every other layer of the GDS equals
+release 1.1's, fill included, which ``make compare-gds`` and sign-off's
+``frozen`` class check.
+
+.. list-table:: Layers changed by revision 1
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Layer
+     - GDS layer
+     - Change
+   * - Metal1
+     - 8
+     - pin access, and metal fill near the new wires
+   * - Via1
+     - 19
+     - new and removed vias
+   * - Metal2
+     - 10
+     - new and removed wires, and metal fill near them
+   * - Via2
+     - 29
+     - new and removed vias
+   * - Metal3
+     - 30
+     - new and removed wires, and metal fill near them
+
+Spares left near the register bank
+----------------------------------
+
+After revision 1, cluster r06c08 keeps its inverter (on its tie-low net) and a
+free tie-hi, r06c09 its inverter and flop, and r06c07 its inverter, its buffer
+of drive 4 and a free tie-hi. Clusters r05c08 and r07c08, about 200 µm south
+and north of the register bank, each keep an inverter, a NAND2 and a buffer of
+drive 2. The nearest free multiplexers are those of r04c09 (2177, 1334) and
+r05c07 (1794, 1426), and the nearest free NOR2 that of r04c08 (1994, 1227),
+all in µm.
+
+Raising REVISION again
+----------------------
+
+Revision 2 (``REVISION`` = 2) needs bit 0 back at the old value and bit 1
+raised at 0x0C. Move the ``S`` input of ``spare_r06c09_mux2`` from
+``revision_block_n`` to the cluster's tie-hi net ``spare_r06c09_high``, so that
+the multiplexer always passes ``read_data_0_table``. Then wire the multiplexer
+of cluster r04c09 into bit 1 as revision 1 wired bit 0: its ``A1`` takes the
+old bit 1, moved from ``u_core/read_data[1]`` onto the output of
+``u_core/u_register_bank/_0660_``, its ``A0`` takes ``revision_decode``, its
+``S`` takes ``revision_block_n``, and its output drives ``u_core/read_data[1]``,
+which ``u_core/_743_`` reads. Revision 3 keeps bit 0 as it is and adds bit 1
+in the same way. Each later revision starts from the previous revision's final
+database, patches ``REVISION`` in the register bank, the model and the
+testbench, and derives its own count of changed nets for its sign-off.
