@@ -1137,9 +1137,14 @@ register, which shifts for the last time at the eighth ``spi_sclk`` edge, and
 the shift register loads the read data at the ninth, so the decode has one
 period of 50 ns less the 1.5 ns uncertainty. Release 1.1 has 44.66 ns of slack
 on that path at the slow corner, and the revision's detour of about 470 µm of
-wire costs about 1 ns. Every new path ends at ``shift[1]`` through
-``u_core/_745_`` and is longer than the path beside it, so hold there cannot
-get worse. For antennas the kit allows a cumulative ratio of 200 on Metal1 to
+wire costs about 1 ns. The reading held that every new path ends at
+``shift[1]`` through ``u_core/_745_`` and is longer than the path beside it,
+so that hold there cannot get worse. A timing query on the revision's
+extracted wires (run rev1-1) shows otherwise: the path from ``command[2]``
+through ``spare_r06c09_nand2`` to the multiplexer's select is shorter than the
+old decode, and the hold slack at ``shift[1]`` falls from 0.549 to 0.499 ns at
+the fast corner, far above the chip's worst. Setup there falls from 44.66 to
+43.94 ns at the slow corner. For antennas the kit allows a cumulative ratio of 200 on Metal1 to
 Metal3, and far more where the driver's diffusion joins on the same layer, so
 long Metal3 runs pass, and only a Metal2 piece of more than about 226 µm that
 reaches its driver through Metal3 alone could break the rule. The change's
