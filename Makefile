@@ -72,8 +72,9 @@ spares-fails: pdn
 	fi
 
 # Spare clusters of the placed design, or of another database
+PLACE_STAGE = place
 SPARE_DATABASE ?= $(BUILD_DIR)/5_place.odb
-spare-list: place
+spare-list: $(PLACE_STAGE)
 	@SPARE_DATABASE=$(abspath $(SPARE_DATABASE)) SPARE_LIST_FILE=$(REPORTS)/spare_clusters.txt \
 	  $(OPENROAD) scripts/spare_list.tcl 2>&1 | grep -v "^\[INFO ODB"
 	@grep "^#" $(REPORTS)/spare_clusters.txt
@@ -538,6 +539,13 @@ compare-gds-fails:
 	  fi; \
 	done; \
 	rm -f build/compare_gds_broken/*.gds
+
+# Hand-off views, timing reports and spare list of the revision
+.PHONY: revision-views
+revision-views: revision
+	@$(MAKE) --no-print-directory views timing-reports $(REVISION_BUILD)
+	@$(MAKE) --no-print-directory spare-list SPARE_DATABASE=$(REVISION_DIR)/final.odb $(REVISION_BUILD) \
+	  PLACE_STAGE=revision-stages
 
 # Show the release 1.2 bench failing on release 1.1's register bank
 revision-bench-fails:

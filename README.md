@@ -11,6 +11,25 @@ logic between them.
 
 ## Status
 
+Release 1.2 is release 1.1 with metal revision 1, which adds the read-only
+`REVISION` register at 0x0C by a change of the metal layers alone. `make
+signoff` now signs off release 1.1 and then the revision, whose sign-off
+configuration `signoff/rotator_rev1.toml` holds it to release 1.1's limits,
+adds no, removes no, moves no and resizes no cell, routes at most 16 nets and
+leaves every layer but Metal1 to Metal3 and Via1 and Via2 as release 1.1 has
+it. Run rev1-1 built and signed off the revision on release 1.1's database of
+run release-6 (`make signoff-revision`, record runs/rev1-1.rst):
+
+```
+SIGNOFF PASS rotator_rev1: 30 passed; not applicable: rebuilt, levels, faults, record
+```
+
+The release run of release 1.2, one `make signoff` from a clean checkout with
+an empty build folder, has not been made yet, and no commit is tagged `v1.2`.
+The Band rotator integration notes, section Metal revisions, describe the
+change, the five masks that it changes and how a later revision raises
+`REVISION` again.
+
 Release 1.1 is commit 9991d70, tagged `v1.1`, signed off in run release-6:
 `make signoff` from a clean checkout with an empty build folder, without a
 stop, gave SIGNOFF PASS, and every own check and its failing case passed
@@ -72,7 +91,7 @@ sign-off's bench class gave again in release-6.
 | Gate-level simulation, equivalence, crossings, structure | pass | pass | release-6 |
 | Synthesized size | at most 96,000 cells, 1.5 times the specification's 64,000 | 48,247 with the 4,670 synthesis buffers counted apart; sign-off counts 48,216 without buffers and ties, 52,967 with them | synth-2; size check passes in release-6 |
 | Starting utilization | 53% | 52.9% | route-5 |
-| Power on the workload, typical corner | at most 55 mW | 45.31 mW, with 1.116 mm² of cells | release-6 |
+| Power on the workload, typical corner | at most 48 mW | 45.31 mW, with 1.116 mm² of cells | release-6 |
 | Scan | 8 chains, lengths within 5% | 992 and 993 flops, 0.1% apart; shift simulation passes on the final netlist | release-6 |
 | Routing on Metal1 to Metal5 | no router or antenna violation | 0 and 0 | release-6 |
 | DRC with density rules, seal ring and fill | clean, no waiver | clean with the kit's main and density rules, and with the extra rules in a run of their own | release-6, drc-extra-2 |
@@ -81,6 +100,26 @@ sign-off's bench class gave again in release-6.
 | Static IR drop | 3% of the supply on each rail | 0.25% on VDD, 0.29% on VSS | release-6 |
 | DC current density, grid and pad connections | technology LEF limits | Metal1 at 0.15 of the limit at cell pins and 0.10 on rails; every other layer, via and feed point at most 0.07 of its limit | release-6 |
 | Die outline and pad order | release 1.0's | 4,790.40 by 3,054.24 µm, pad list checked against the specification's pad order | release-6 |
+
+### Release 1.1 and 1.2
+
+The release 1.2 column comes from run rev1-1, the revision on run release-6's
+database. Sign-off's `frozen` class compared it with release 1.1's final
+database, and `make compare-gds` compared the two GDS files.
+
+| Figure | Release 1.1 (release-6) | Release 1.2 (rev1-1) |
+|---|---|---|
+| `REVISION` at 0x0C | reads 0, as an unused address | reads 1 |
+| Cells added, removed, moved or resized | | 0, 0, 0 and 0 |
+| Spare cells in use | none of 441 | 5 (three NAND2, a NOR2 and a multiplexer) |
+| Nets routed | | 16, every one on Metal1 to Metal3 in both releases |
+| Layers changed | | Metal1, Via1, Metal2, Via2 and Metal3, with their fill; 50 other GDS layers equal, fill included |
+| Wire length, sign-off | 5.5529 m | 5.5547 m |
+| Power on the workload | 45.31 mW | 45.31 mW |
+| Setup, slow corner, registers and macros | 0.745 ns | 0.745 ns |
+| Hold, fast corner | 0.033 ns | 0.034 ns, at the same endpoint |
+| SPI read of bit 0 into the shift register, setup slow and hold fast | 44.661 and 0.549 ns | 43.944 and 0.499 ns |
+| Sign-off | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed, `frozen` included |
 
 ### Release 1.0 and 1.1
 
@@ -159,7 +198,10 @@ You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Y
 | `make timing-reports` | Times every mode at the slow, typical and fast corners on sign-off's parasitics, into `build/rotator/timing/` |
 | `make signoff-early` | Runs sign-off's early checks on the placed design |
 | `signoff run signoff/rotator_extra.toml --only drc --out DIR` | Runs sign-off's DRC with the kit's extra rules, from a configuration with the same limits; about 2 hours on eight cores, so run it alone (runs drc-extra-1 and drc-extra-2) |
-| `make signoff` | Builds the GDS, runs `signoff run signoff/rotator.toml --record` alone, then every own check below with its failing case; fails unless the verdict is SIGNOFF PASS and every check passes |
+| `make signoff` | Builds release 1.1's GDS, runs `signoff run signoff/rotator.toml --record` alone and every own check below with its failing case, then does the same for metal revision 1 with `signoff/rotator_rev1.toml` (`make signoff-release` and `make signoff-revision` do each half); fails unless both verdicts are SIGNOFF PASS and every check passes |
+| `make revision` | Builds release 1.1's final database, then metal revision 1 from it in `build/rotator_rev1/`: the patched RTL, model and testbench, their synthesis, the netlist change on spare cells, the routing of the changed nets alone and the final views |
+| `make revision-views` | Writes the hand-off views, timing reports and spare list of metal revision 1 into `build/rotator_rev1/` |
+| `make compare-gds` | Compares release 1.1's and metal revision 1's final GDS on every layer but the five that the revision changes, fill included |
 | `make unit-bench` | Builds and runs the six unit testbenches in `tb/unit/` |
 | `make power-groups` | Sums sign-off's instance powers by cell group, clock tree role, flop unit and register group (`SIGNOFF_DIR=...` reads another sign-off run) |
 | `make enable-duty` | Runs the testbench's workload with counters bound into every clock gate and prints, for each group of gates, the share of cycles in which their enable is true; `make enable-duty-fails` shows it failing on a test that the bench does not have and on a gate that belongs to no group |
@@ -193,6 +235,8 @@ from `tests/cases/`.
 | Pad ring order on every edge against the specification's pad order | `make pad-list` | `make pad-list-fails` (two south pads swapped) |
 | Scan chains traced in the final database against the stitching stage's record | `make scan-order` | `make scan-order-fails` (a flop of chain 7 moved in the record) |
 | Power by group from sign-off's instance table, every line parsed and the total equal to sign-off's `power_mw` | `make power-groups` | `make power-groups-fails` (a short line, a missing table) |
+| Release 1.1's and metal revision 1's GDS equal on every layer that the revision leaves alone, fill included | `make compare-gds` | `make compare-gds-fails` (one front-end fill tile moved, one cell moved) |
+| The release 1.2 testbench expects `REVISION` at 0x0C | sign-off's bench class with `signoff/rotator_rev1.toml` | `make revision-bench-fails` (the release 1.2 bench on release 1.1's register bank) |
 
 The README's test command is `make ci`.
 
@@ -206,7 +250,7 @@ sort starts, loads and core resets in the cycles around the end.
 
 The `signoff` command is a tool this project needs. It is installed on the build machine, is not part of this repository, and judges what the flow builds.
 
-The design counts as signed off only when a full `signoff run signoff/rotator.toml` on the routed design ends with SIGNOFF PASS. Any other verdict, and every item in `signoff/pending`, is an open miss.
+The design counts as signed off only when a full `signoff run signoff/rotator.toml` on the routed design, and for release 1.2 also `signoff run signoff/rotator_rev1.toml` on metal revision 1, ends with SIGNOFF PASS. Any other verdict, and every item in `signoff/pending`, is an open miss.
 
 ## Documents
 
@@ -217,6 +261,6 @@ The documents are in `doc/`, in reStructuredText:
 | Band rotator specification | The plan: data flow, memories, throughput, clocks, resets, test, floorplan, power grid and timing budgets |
 | Band rotator interface | Ports, band and line formats, credits, SPI frames, registers, overflow, resets and test mode, complete enough to verify from |
 | Band rotator design review | The faults found in the plan, their fixes, and the runs that cover them |
-| Band rotator integration notes | Pad list, bond plan, supplies, hand-off views, timing of every mode and corner, BIST procedure and scan |
+| Band rotator integration notes | Pad list, bond plan, supplies, hand-off views, timing of every mode and corner, BIST procedure, scan, spare cells and metal revisions |
 
 The records of the flow runs are in `runs/`.
