@@ -253,6 +253,15 @@ netlist against both SPEF files, the netlist with supply pins, and each mode's
 constraints against the netlist. It fails when a read fails or warns. The
 netlist with supply pins is read against the LEF views alone, without Liberty.
 
+The views of release 1.2 come from metal revision 1's final database, in
+``build/rotator_rev1/views/``, with ``make revision-views``, which also writes
+its timing reports and spare list. They have the same files, ports and
+outline as release 1.1's. In run rev1-1 every one was read back, the timing
+reports gave release 1.1's figures but fast-corner hold at 0.034 ns against
+0.033 ns, and the SPEF had five drivers without parasitics fewer than release
+1.1's 574, since five spare outputs now have wires. The tables below give
+release 1.1's views.
+
 .. list-table:: Views for chip integration
    :header-rows: 1
    :widths: 14 26 42 10 8

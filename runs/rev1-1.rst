@@ -167,12 +167,23 @@ case, the GDS comparison with its two cases, and the release 1.2 bench on
 release 1.1's register bank, which fails on ``REVISION after a write:
 register 0c reads 0000, expected 0001``.
 
+Views
+-----
+
+``make revision-views`` ran after the run on the same build folder and wrote
+the hand-off views, timing reports and spare list of the revision
+(``runs/rev1-1/views.txt``, ``runs/rev1-1/timing.txt``). Every view was read
+back, by OpenROAD and by Yosys and KLayout. The SPEF has 569 drivers without
+parasitics, where release 1.1's has 574, since the five spare outputs that
+the revision uses now have wires. The timing reports give release 1.1's
+figures in every mode and corner but fast-corner hold, 0.034 ns against
+0.033 ns.
+
 What was not run
 ----------------
 
 The release run of release 1.2 was not made, so the revision has not yet been
-built by one ``make signoff`` from a clean checkout. ``make revision-views``
-was not run, so the hand-off views are still release 1.1's. Sign-off's DRC
+built by one ``make signoff`` from a clean checkout. Sign-off's DRC
 with the kit's extra rules was not run on the revision's GDS. The floorplan
 checks were not run on the revision, whose placement ``frozen`` compares with
 release 1.1's.

@@ -65,6 +65,9 @@ The hand-off views, the pad list, the scan chain order and the timing of every
 mode and corner come from the release database with `make views`, `make
 pad-list`, `make scan-order` and `make timing-reports`. The Band rotator
 integration notes list them with the run that made each, release-6 for all.
+`make revision-views` writes those of metal revision 1 from its own final
+database into `build/rotator_rev1/views/`, and in run rev1-1 every one was
+read back.
 
 The die outline, from the south pad row and 53% starting utilization, is
 4,790.40 by 3,054.24 µm (14,631,031 µm²), with a core of 4,080.00 by 2,343.60 µm.
