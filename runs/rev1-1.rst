@@ -50,7 +50,10 @@ Sign-off's ``frozen`` class (``runs/rev1-1/frozen.txt``)::
 The routing stage held 2,976 nets within 60 µm of the change as special
 wiring, routed the 16 nets in 181 s with no violation left, and spliced their
 wires into the database. The antenna check of the final stage found no net
-over the rules. The new wires add 2.0 mm, most on Metal3
+over the rules, and neither did the kit's antenna deck without its diode
+credit, run on the revision's GDS as for run release-6: no marker in 31
+categories, in 25 minutes (``runs/rev1-1/antenna_strict.txt``). The new wires
+add 2.0 mm, most on Metal3
 (``runs/rev1-1/nets.txt``):
 
 .. list-table:: Longest changed nets (µm)
