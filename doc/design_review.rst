@@ -1006,11 +1006,12 @@ Metal revision 1
 Release 1.2 adds the ``REVISION`` register on spare cells, by a change of the
 metal layers of release 1.1 alone (the Band rotator integration notes, section
 Metal revisions). Two readings of the plan were made by reviewers who had no
-part in it, before the change script was written. The first read the plan of
-the sign-off configuration and the own checks. The second read the chosen
-gates, nets and layers against the requirements, the Band rotator interface
-and the SPI slave's RTL, and worked cases through them on release 1.1's final
-netlist and DEF. Run rev1-1 built and signed off the revision on release 1.1's
+part in it. The first read the plan of the sign-off configuration and the own
+checks, before any script was written. The second read the chosen gates, nets
+and layers against the requirements, the Band rotator interface and the SPI
+slave's RTL, and worked cases through them on release 1.1's final netlist and
+DEF, while a first version of the change script was tried on the plan. The
+script was then changed for its findings M1 and M2. Run rev1-1 built and signed off the revision on release 1.1's
 database, and the status column names it. M4 waits for the next revision.
 
 .. list-table::
