@@ -1085,10 +1085,10 @@ Runs release-3 to release-6 measured 45.06 to 45.31 mW, so the margin of the
 derivation above was not needed. The goal is now 48 mW, the 45.31 mW of run
 release-6 plus a margin of 2.7 mW (6%). The margin covers the spread between
 runs of the same design, which was 0.25 mW, and changes in the metal layers
-alone, such as the metal revisions of section Metal revisions in the
-integration notes, whose few cells switch only on register reads. A change
-that needs more than the margin is a change of the design and gets its own
-derivation.
+alone, such as the metal revisions in the Band rotator integration notes
+(section Metal revisions), whose few cells switch only on register reads.
+Metal revision 1 measured the same 45.31 mW (run rev1-1). A change that needs
+more than the margin is a change of the design and gets its own derivation.
 
 
 Resets
