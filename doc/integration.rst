@@ -989,8 +989,9 @@ of it in three stages, which write ``build/rotator_rev1``:
    into a special net whose shapes the router cannot move, routes, and copies
    the new wires into the changed database statement by statement. It stops
    if a changed net had a wire above Metal3 in release 1.1, since routing it
-   again would change a layer that the revision must leave alone, or if the
-   router leaves a violation.
+   again would change a layer that the revision must leave alone, if the
+   router leaves a violation, or if a new wire leaves the area of held wires,
+   outside which the scratch database shows no other net.
 #. ``eco/revision_final.tcl`` checks placement and antennas (a metal revision
    cannot add a diode, so any net over the rules stops it) and writes the
    final database, netlist and extracted wires. The fill cells stay as

@@ -211,10 +211,21 @@ if violations != 0:
 route_def = os.path.join(build_dir, "revision_route.def")
 design.evalTclString(f"write_def {route_def}")
 
+# Check that the new wires stay in the area
+# Outside it the scratch database holds no wire of other nets, so a new wire
+# there could cross one unseen.
+routes = read_nets(route_def)
+for name in routed:
+    for tokens in parse_routing(routes[name]):
+        statement_boxes, statement_vias = statement_shapes(tokens, layer_widths, via_layers)
+        for layer, x1, y1, x2, y2 in statement_boxes:
+            if x1 < area[0] or y1 < area[1] or x2 > area[2] or y2 > area[3]:
+                fail(f"{name} has a {layer} wire at ({x1 / dbu:.2f}, {y1 / dbu:.2f}) outside the area of held wires")
+log("every new wire lies in the area of held wires")
+
 # Splice the new wires into the changed database
 # Each changed net's wiring is copied from the router's DEF, statement by
 # statement, into the database that the netlist change wrote.
-routes = read_nets(route_def)
 target = odb.dbDatabase.create()
 odb.read_db(target, os.path.join(build_dir, "revision_edit.odb"))
 target_block = target.getChip().getBlock()

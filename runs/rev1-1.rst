@@ -49,7 +49,13 @@ Sign-off's ``frozen`` class (``runs/rev1-1/frozen.txt``)::
 
 The routing stage held 2,976 nets within 60 µm of the change as special
 wiring, routed the 16 nets in 181 s with no violation left, and spliced their
-wires into the database. The antenna check of the final stage found no net
+wires into the database. After the run, the stage gained a check that every
+new wire lies in the area of held wires, since outside it the scratch
+database shows no other net. Run again on the run's inputs it wrote the same
+database and DEF byte for byte and passed. With the area shrunk by 20 µm on
+each side it failed, as it should::
+
+  revision routing: FAIL: u_core/u_register_bank/revision_bits_5_4_set has a Metal3 wire at (1792.22, 1624.88) outside the area of held wires The antenna check of the final stage found no net
 over the rules, and neither did the kit's antenna deck without its diode
 credit, run on the revision's GDS as for run release-6: no marker in 31
 categories, in 25 minutes (``runs/rev1-1/antenna_strict.txt``). The new wires
