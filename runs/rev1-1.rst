@@ -2,15 +2,15 @@ rev1-1: metal revision 1 on release 1.1
 =======================================
 
 Run rev1-1 is ``make signoff-revision`` at commit 27c6536, in the working
-build folder, on eight threads for routing. The build folder held a copy of run release-6's build of release
-1.1. Its stage stamps hash each input's path with its contents, so they were
-written again for this checkout's paths without running a stage; the GDS
-stages of release 1.1 then ran once more and gave a GDS equal to release-6's
-on all 57 layers (``make compare-gds``'s script with no layer skipped). The
-revision's stages, its sign-off and its own checks ran from 09:01 to about
-10:45 (stage times in ``runs/rev1-1/stage_times.txt``). It is not the
-release run of release 1.2, which is one ``make signoff`` from a clean
-checkout.
+build folder, on eight threads for routing. The build folder held a copy of
+run release-6's build of release 1.1. Its stage stamps hash each input's path
+with its contents, so they were written again for this checkout's paths
+without running a stage; the GDS stages of release 1.1 then ran once more and
+gave a GDS equal to release-6's on all 57 layers (``make compare-gds``'s
+script with no layer skipped). The revision's stages, its sign-off and its own
+checks ran from 09:01 to about 10:35 (stage times in
+``runs/rev1-1/stage_times.txt``). It is not the release run of release 1.2,
+which is one ``make signoff`` from a clean checkout.
 
 The tool's verdict (excerpt in ``runs/rev1-1/summary.txt``)::
 
