@@ -1012,7 +1012,8 @@ and layers against the requirements, the Band rotator interface and the SPI
 slave's RTL, and worked cases through them on release 1.1's final netlist and
 DEF, while a first version of the change script was tried on the plan. The
 script was then changed for its findings M1 and M2. Run rev1-1 built and signed off the revision on release 1.1's
-database, and the status column names it. M4 waits for the next revision.
+database, run release-7 did so again from a clean checkout, and the status
+column names both. M4 waits for the next revision.
 
 .. list-table::
    :header-rows: 1
@@ -1034,7 +1035,7 @@ database, and the status column names it. M4 waits for the next revision.
        alone (Cont, Via3 to TopVia2, Metal4 to TopMetal2). The changed layers
        and their masks are listed in the integration notes.
      - sign-off's ``frozen`` class on the revision
-     - passed in rev1-1
+     - passed in rev1-1 and release-7
    * - E2
      - serious
      - The common sign-off part set ``design``, ``[vars]`` and ``[files]``,
@@ -1048,7 +1049,7 @@ database, and the status column names it. M4 waits for the next revision.
        netlist, database and GDS under ``build/rotator_rev1``.
      - sign-off's ``bench``, ``gatesim``, ``equiv`` and ``rtl`` classes on the
        revision
-     - passed in rev1-1
+     - passed in rev1-1 and release-7
    * - E3
      - serious
      - With ``make signoff`` signing off only the revision, the own current
@@ -1061,7 +1062,7 @@ database, and the status column names it. M4 waits for the next revision.
        the name ``rotator_rev1``, and each own check takes the sign-off and
        build folders of the configuration that it follows.
      - the revision's own checks in ``make signoff``
-     - passed in rev1-1
+     - passed in rev1-1 and release-7
    * - E4
      - minor
      - The front-end fill keeps 1.6 µm from every instance not named
@@ -1074,7 +1075,7 @@ database, and the status column names it. M4 waits for the next revision.
        ``make compare-gds-fails`` shows it failing on one fill tile moved and
        on one cell moved.
      - ``make compare-gds`` in ``make signoff``
-     - passed in rev1-1
+     - passed in rev1-1 and release-7
    * - M1
      - serious
      - The plan took bits 6:4 from the register bank's own decode ``_0141_``,
@@ -1087,7 +1088,7 @@ database, and the status column names it. M4 waits for the next revision.
        ``read_address[3]``, which then drives eight loads. The change script
        stops on a net with more than eight loads.
      - sign-off's ``electrical`` class on the revision
-     - passed in rev1-1
+     - passed in rev1-1 and release-7
    * - M2
      - serious
      - ``_0141_`` has a 6 µm Metal4 jog with three Via3 cuts. Routing it again
@@ -1098,7 +1099,7 @@ database, and the status column names it. M4 waits for the next revision.
        release 1.1 layers of every changed net and stops if one has a shape
        above Metal3.
      - sign-off's ``frozen`` class, ``make compare-gds``
-     - passed in rev1-1
+     - passed in rev1-1 and release-7
    * - M3
      - minor
      - The patched testbench read 0x0C, 0x0D, 0x40 and 0x7F only. A decode
@@ -1108,7 +1109,7 @@ database, and the status column names it. M4 waits for the next revision.
      - The patched testbench reads every address from 0x0D to 0x7F and
        expects 0.
      - ``+test=registers`` and sign-off's ``gatesim`` on the revision
-     - passed in rev1-1
+     - passed in rev1-1 and release-7
    * - M4
      - minor
      - After revision 1 no multiplexer or NOR2 is left within 200 µm of the
@@ -1127,7 +1128,7 @@ database, and the status column names it. M4 waits for the next revision.
      - ``_0166_`` is routed again with the changed nets, on Metal1 to Metal3
        as before, which makes 16 changed nets.
      - the revision's routing stage (no violation left)
-     - passed in rev1-1
+     - passed in rev1-1 and release-7
 
 The second reading found the logic sound at every address. It evaluated the
 43-cell cone of ``u_core/read_data[0]`` in release 1.1's final netlist at all

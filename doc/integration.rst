@@ -972,7 +972,9 @@ Release 1.2 is release 1.1 with metal revision 1. It adds the read-only
 ``REVISION`` register at SPI address 0x0C (the Band rotator interface, section
 Register map), which reads 1 where releases 1.0 and 1.1 read 0, and changes
 nothing else. The base layers, the placement, the clock tree, the pads and
-every wire outside the change are those of release 1.1.
+every wire outside the change are those of release 1.1. Its release run is
+release-7, one ``make signoff`` from a clean checkout of the commit tagged
+``v1.2``, in which sign-off passed both release 1.1 and the revision.
 
 How the revision is built
 -------------------------

@@ -1087,7 +1087,7 @@ release-6 plus a margin of 2.7 mW (6%). The margin covers the spread between
 runs of the same design, which was 0.25 mW, and changes in the metal layers
 alone, such as the metal revisions in the Band rotator integration notes
 (section Metal revisions), whose few cells switch only on register reads.
-Metal revision 1 measured the same 45.31 mW (run rev1-1). A change that needs
+Metal revision 1 measured the same 45.31 mW (runs rev1-1 and release-7). A change that needs
 more than the margin is a change of the design and gets its own derivation.
 
 

@@ -522,6 +522,15 @@ global-route estimate after placement. DRC is not run before routing.
      - 0
      - LVS and DRC clean
      - 1.116
+   * - release-7
+     - bc2792e
+     - ``make signoff`` from a clean checkout of release 1.2: release 1.1 and metal revision 1 with ``frozen``, both SIGNOFF PASS, each database equal to release-6's and rev1-1's; the release run, tagged ``v1.2``
+     - 0.745 at registers and macros, 1.000 at the output bus
+     - 0.0
+     - 0.078 / 0.034 at registers and macros (release 1.1: 0.033); output bus 0.081 / 1.504
+     - 0
+     - LVS and DRC clean
+     - 1.116
 
 Records: `synth-1 <synth-1.rst>`_, `cts-4 <cts-4.rst>`_, `cts-5 <cts-5.rst>`_, `grt-4 <grt-4.rst>`_, `grt-5 <grt-5.rst>`_, `eco-5 <eco-5.rst>`_, `eco-6 <eco-6.rst>`_, `signoff-5 <signoff-5.rst>`_, `eco-7 <eco-7.rst>`_, `release-1 <release-1.rst>`_, `supply-1 <supply-1.rst>`_, `release-2 <release-2.rst>`_, `place-1 <place-1.rst>`_,
 `place-2 <place-2.rst>`_, `stitch-1 <stitch-1.rst>`_, `cts-1 <cts-1.rst>`_, `cts-2 <cts-2.rst>`_,
@@ -534,7 +543,7 @@ Records: `synth-1 <synth-1.rst>`_, `cts-4 <cts-4.rst>`_, `cts-5 <cts-5.rst>`_, `
 `signoff-4 <signoff-4.rst>`_, `bench-5 <bench-5.rst>`_, `spares-1 <spares-1.rst>`_, `cts-8 <cts-8.rst>`_,
 `synth-2 <synth-2.rst>`_, `cts-9 <cts-9.rst>`_, `cts-10 <cts-10.rst>`_, `cts-13 <cts-13.rst>`_,
 `cts-17 <cts-17.rst>`_, `diodes-1 <diodes-1.rst>`_, `parasitics-1 <parasitics-1.rst>`_,
-`drc-extra-1 <drc-extra-1.rst>`_, `release-3 <release-3.rst>`_, `release-4 <release-4.rst>`_, `release-5 <release-5.rst>`_, `release-6 <release-6.rst>`_, `drc-extra-2 <drc-extra-2.rst>`_, `rev1-1 <rev1-1.rst>`_.
+`drc-extra-1 <drc-extra-1.rst>`_, `release-3 <release-3.rst>`_, `release-4 <release-4.rst>`_, `release-5 <release-5.rst>`_, `release-6 <release-6.rst>`_, `drc-extra-2 <drc-extra-2.rst>`_, `rev1-1 <rev1-1.rst>`_, `release-7 <release-7.rst>`_.
 
 From cts-1 on, clocks are propagated, each corner is timed in a session of
 its own, and the rows give the slow corner's setup and both corners' hold.

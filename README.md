@@ -11,24 +11,32 @@ logic between them.
 
 ## Status
 
-Release 1.2 is release 1.1 with metal revision 1, which adds the read-only
-`REVISION` register at 0x0C by a change of the metal layers alone. `make
-signoff` now signs off release 1.1 and then the revision, whose sign-off
-configuration `signoff/rotator_rev1.toml` holds it to release 1.1's limits,
-adds no, removes no, moves no and resizes no cell, routes at most 16 nets and
-leaves every layer but Metal1 to Metal3 and Via1 and Via2 as release 1.1 has
-it. Run rev1-1 built and signed off the revision on release 1.1's database of
-run release-6 (`make signoff-revision`, record runs/rev1-1.rst):
+Release 1.2 is commit bc2792e, tagged `v1.2`, signed off in run release-7.
+It is release 1.1 with metal revision 1, which adds the read-only `REVISION`
+register at 0x0C by a change of the metal layers alone. `make signoff` from a
+clean checkout with an empty build folder, without a stop, built release 1.1's
+database, signed it off with `signoff/rotator.toml`, then built the revision
+on that database and signed it off with `signoff/rotator_rev1.toml`, and every
+own check of both and its failing case passed (record runs/release-7.rst):
 
 ```
+SIGNOFF PASS rotator: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 SIGNOFF PASS rotator_rev1: 30 passed; not applicable: rebuilt, levels, faults, record
 ```
 
-The release run of release 1.2, one `make signoff` from a clean checkout with
-an empty build folder, has not been made yet, and no commit is tagged `v1.2`.
-The Band rotator integration notes, section Metal revisions, describe the
-change, the five masks that it changes and how a later revision raises
-`REVISION` again.
+The revision's configuration holds it to release 1.1's limits, adds no,
+removes no, moves no and resizes no cell, routes at most 16 nets and leaves
+every layer but Metal1 to Metal3 and Via1 and Via2 as release 1.1 has it.
+Sign-off's `lock` class was not applicable in the first half, because the
+fresh checkout had no copy of the locked files beside it when the run
+started. With the copy in place, the class passed within the revision's
+sign-off and, run on its own at the same commit, on release 1.1's
+configuration. The
+Band rotator integration notes, section Metal revisions, describe the change,
+the five masks that it changes and how a later revision raises `REVISION`
+again. Run rev1-1 had built and signed off the same revision on run
+release-6's database (runs/rev1-1.rst), and run release-7 wrote the same
+final database of the revision byte for byte.
 
 Release 1.1 is commit 9991d70, tagged `v1.1`, signed off in run release-6:
 `make signoff` from a clean checkout with an empty build folder, without a
@@ -54,7 +62,7 @@ fixed in the flow before run release-6.
 | Run | Commit | Verdict | Cause | Fix |
 |---|---|---|---|---|
 | release-3 | f8ca203, continued at c6b2aef | SIGNOFF FAIL on drc, clocks and goals | pad strap jumpers against the grid, a capture register at a scan chain end, one row of die height too many | commits 0998954, 0f335c3 and ec28a67, all passed in release-4 |
-| release-4 | f2a3c40 | SIGNOFF FAIL on clocks alone, 28 classes passed | a capture register at the start of scan chain 6, 1.305 ns from the shift mode's mean clock arrival against 1.2 ns | commit d6141ce, passed in release-5 and release-6 |
+| release-4 | f2a3c40 | SIGNOFF FAIL on clocks alone, 28 classes passed | a capture register at the start of scan chain 6, 1.305 ns from the shift mode's mean clock arrival against 1.2 ns | commit d6141ce, passed in release-5 and release-7 |
 | release-5 | d6141ce | SIGNOFF FAIL on every class that reads the final netlist | a top-level ECO net named `9_eco_hold_net_38`, which `write_verilog` leaves unescaped | commit 78ba33c, with `make check-netlist` before sign-off, passed in release-6 |
 
 Sign-off's DRC with the kit's extra rules passes on the release 1.1 GDS (run
@@ -74,43 +82,48 @@ The die outline, from the south pad row and 53% starting utilization, is
 
 ## Targets and results
 
-Figures come from run release-6 (commit 9991d70, every stage from a clean
-checkout), from run synth-2 for the synthesized size, from route-5 for the
-starting utilization and from bench-5 for the testbench, whose figures
-sign-off's bench class gave again in release-6.
+Figures are release 1.2's and come from run release-7 (commit bc2792e, every
+stage from a clean checkout), from run synth-2 for the synthesized size, from
+route-5 for the starting utilization and from bench-5 for the testbench, whose
+figures sign-off's bench class gave again in release-7. The output bus at the
+typical corner comes from run rev1-1's timing reports on the same final
+database. Release 1.1's figures are the same but where the table below them
+says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at the slow corner, 5% OCV, every mode, register and macro paths | slack at least 0 | 0.745 ns | release-6 |
-| Hold at register and macro inputs, slow, typical and fast corners | slack at least 0 | 0.033 ns, at the fast corner | release-6 |
-| Output bus against `ob_clk` at 10 pF | output delay 5.0 ns, hold 1.0 ns | setup 1.000 ns and hold 0.081 ns slow, 0.678 and 0.967 ns typical, 0.493 and 1.504 ns fast | release-6 |
-| Slew, capacitance and fanout | Liberty and SDC limits | pass | release-6 |
-| Clock slew | 150 ps | 113.5 ps at the typical corner, pass at every corner | release-6 |
-| Port registers against their domain's mean clock arrival | 0.5 ns for the buses, 1.5 ns for SPI, 1.2 ns in shift | at most 0.162, 0.025 and 0.446 ns | release-6 |
-| Record throughput, dense band | `records_per_kcycle` at least 950 | 953 | bench-5, `+test=workload`, and release-6 |
-| Output bus use, sparse band | `out_busy_pct` at least 95 | 100 | bench-5, `+test=workload`, and release-6 |
-| Memory BIST of all 12 macros | `bist_cycles` at most 30,000 | 20,495 | bench-5, `+test=workload`, and release-6 |
-| Bench runs, mutants, coverage | all pass; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | all pass; 27 of 30 and 19 of 20 mutants caught; 99.9% of lines, 97.8% of branches | release-6 |
-| Gate-level simulation, equivalence, crossings, structure | pass | pass | release-6 |
-| Synthesized size | at most 96,000 cells, 1.5 times the specification's 64,000 | 48,247 with the 4,670 synthesis buffers counted apart; sign-off counts 48,216 without buffers and ties, 52,967 with them | synth-2; size check passes in release-6 |
+| Setup at the slow corner, 5% OCV, every mode, register and macro paths | slack at least 0 | 0.745 ns | release-7 |
+| Hold at register and macro inputs, slow, typical and fast corners | slack at least 0 | 0.034 ns, at the fast corner | release-7 |
+| Output bus against `ob_clk` at 10 pF | output delay 5.0 ns, hold 1.0 ns | setup 1.000 ns and hold 0.081 ns slow, 0.678 and 0.967 ns typical, 0.493 and 1.504 ns fast | release-7, typical rev1-1 |
+| Slew, capacitance and fanout | Liberty and SDC limits | pass | release-7 |
+| Clock slew | 150 ps | 113.5 ps at the typical corner, pass at every corner | release-7 |
+| Port registers against their domain's mean clock arrival | 0.5 ns for the buses, 1.5 ns for SPI, 1.2 ns in shift | at most 0.162, 0.024 and 0.446 ns | release-7 |
+| Record throughput, dense band | `records_per_kcycle` at least 950 | 953 | bench-5, `+test=workload`, and release-7 |
+| Output bus use, sparse band | `out_busy_pct` at least 95 | 100 | bench-5, `+test=workload`, and release-7 |
+| Memory BIST of all 12 macros | `bist_cycles` at most 30,000 | 20,495 | bench-5, `+test=workload`, and release-7 |
+| Bench runs, mutants, coverage | all pass; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | all pass; 27 of 30 and 19 of 20 mutants caught; 99.9% of lines, 97.8% of branches | release-7 |
+| Gate-level simulation, equivalence, crossings, structure | pass | pass | release-7 |
+| Synthesized size | at most 96,000 cells, 1.5 times the specification's 64,000 | 48,247 with the 4,670 synthesis buffers counted apart; sign-off counts 48,225 without buffers and ties, 52,976 with them, from the synthesis of release 1.2's RTL | synth-2; size check passes in release-7 |
 | Starting utilization | 53% | 52.9% | route-5 |
-| Power on the workload, typical corner | at most 48 mW | 45.31 mW, with 1.116 mm² of cells | release-6 |
-| Scan | 8 chains, lengths within 5% | 992 and 993 flops, 0.1% apart; shift simulation passes on the final netlist | release-6 |
-| Routing on Metal1 to Metal5 | no router or antenna violation | 0 and 0 | release-6 |
-| DRC with density rules, seal ring and fill | clean, no waiver | clean with the kit's main and density rules, and with the extra rules in a run of their own | release-6, drc-extra-2 |
-| LVS | clean | pass, 26 of 26 items | release-6 |
-| Supply connection of every cell | every supply pin on its net | pass | release-6 |
-| Static IR drop | 3% of the supply on each rail | 0.25% on VDD, 0.29% on VSS | release-6 |
-| DC current density, grid and pad connections | technology LEF limits | Metal1 at 0.15 of the limit at cell pins and 0.10 on rails; every other layer, via and feed point at most 0.07 of its limit | release-6 |
-| Die outline and pad order | release 1.0's | 4,790.40 by 3,054.24 µm, pad list checked against the specification's pad order | release-6 |
+| Power on the workload, typical corner | at most 48 mW | 45.31 mW, with 1.116 mm² of cells | release-7 |
+| Scan | 8 chains, lengths within 5% | 992 and 993 flops, 0.1% apart; shift simulation passes on the final netlist | release-7 |
+| Routing on Metal1 to Metal5 | no router or antenna violation | 0 and 0 | release-7 |
+| DRC with density rules, seal ring and fill | clean, no waiver | clean with the kit's main and density rules, and with the extra rules in a run of their own on release 1.1's GDS | release-7, drc-extra-2 |
+| LVS | clean | pass, 26 of 26 items | release-7 |
+| Supply connection of every cell | every supply pin on its net | pass | release-7 |
+| Static IR drop | 3% of the supply on each rail | 0.25% on VDD, 0.29% on VSS | release-7 |
+| DC current density, grid and pad connections | technology LEF limits | Metal1 at 0.15 of the limit at cell pins and 0.10 on rails; every other layer, via and feed point at most 0.07 of its limit | release-7 |
+| Die outline and pad order | release 1.0's | 4,790.40 by 3,054.24 µm, pad list checked against the specification's pad order | release-7 |
 
 ### Release 1.1 and 1.2
 
-The release 1.2 column comes from run rev1-1, the revision on run release-6's
-database. Sign-off's `frozen` class compared it with release 1.1's final
-database, and `make compare-gds` compared the two GDS files.
+Both columns come from run release-7, in which sign-off gave release 1.1 the
+figures of run release-6 and the revision those of run rev1-1. Sign-off's
+`frozen` class compared the revision with release 1.1's final database, and
+`make compare-gds` compared the two GDS files. The read path of bit 0 was
+timed in run rev1-1 (`runs/rev1-1/read_path.tcl`) on the same two databases.
 
-| Figure | Release 1.1 (release-6) | Release 1.2 (rev1-1) |
+| Figure | Release 1.1 | Release 1.2 |
 |---|---|---|
 | `REVISION` at 0x0C | reads 0, as an unused address | reads 1 |
 | Cells added, removed, moved or resized | | 0, 0, 0 and 0 |
@@ -122,7 +135,7 @@ database, and `make compare-gds` compared the two GDS files.
 | Setup, slow corner, registers and macros | 0.745 ns | 0.745 ns |
 | Hold, fast corner | 0.033 ns | 0.034 ns, at the same endpoint |
 | SPI read of bit 0 into the shift register, setup slow and hold fast | 44.661 and 0.549 ns | 43.944 and 0.499 ns |
-| Sign-off | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed, `frozen` included |
+| Sign-off | SIGNOFF PASS, 28 passed, `lock` run on its own | SIGNOFF PASS, 30 passed, `lock` and `frozen` included |
 
 ### Release 1.0 and 1.1
 
@@ -215,7 +228,8 @@ contents of its inputs change. The stages after placement run on eight threads,
 a count fixed so that runs repeat. From a clean folder, `make gds` takes about
 two hours, most of it in the detailed route, the two ECO rounds and the two
 fills, and `make signoff` another 45 minutes of sign-off and 8 minutes of
-own checks (run release-6, 2 hours 53 minutes in all).
+own checks (run release-6, 2 hours 53 minutes in all). With metal revision 1 it
+takes about 4 hours 36 minutes (run release-7).
 
 ### Own checks
 
