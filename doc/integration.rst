@@ -256,7 +256,8 @@ netlist with supply pins is read against the LEF views alone, without Liberty.
 The views of release 1.2 come from metal revision 1's final database, in
 ``build/rotator_rev1/views/``, with ``make revision-views``, which also writes
 its timing reports and spare list. They have the same files, ports and
-outline as release 1.1's. In run rev1-1 every one was read back, the timing
+outline as release 1.1's. In run rev1-1, and again after run release-7 with
+the same files but for their time stamps, every one was read back, the timing
 reports gave release 1.1's figures but fast-corner hold at 0.034 ns against
 0.033 ns, and the SPEF had five drivers without parasitics fewer than release
 1.1's 574, since five spare outputs now have wires. The tables below give

@@ -136,12 +136,20 @@ sign-off and 10 of its own checks. Release 1.1's stages took 12 minutes more
 than in run release-6 for the same database, spread over every stage, with
 4.6 minutes of it in detailed routing and 2.5 in the first ECO round.
 
+Views
+-----
+
+``make revision-views`` ran after the run on the same build folder, in
+3 minutes, and wrote release 1.2's hand-off views, timing reports and spare
+list. Every view was read back, by OpenROAD and by Yosys and KLayout, and
+each equals run rev1-1's but for its time stamps (``runs/release-7/views.txt``).
+The timing reports give rev1-1's figures in every mode and corner.
+
 What was not run
 ----------------
 
 Sign-off's DRC with the kit's extra rules was not run on the revision's GDS,
 and the floorplan checks were not run on the revision, whose placement
-``frozen`` compares with release 1.1's. The hand-off views and timing reports
-of release 1.2 were not written in this run. Those of run rev1-1 came from
-the same final database, byte for byte. The read path of bit 0 was timed in
-run rev1-1 alone.
+``frozen`` compares with release 1.1's. The views of release 1.1 were not
+written again in this run, and the read path of bit 0 was timed in run rev1-1
+alone.

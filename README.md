@@ -74,8 +74,8 @@ mode and corner come from the release database with `make views`, `make
 pad-list`, `make scan-order` and `make timing-reports`. The Band rotator
 integration notes list them with the run that made each, release-6 for all.
 `make revision-views` writes those of metal revision 1 from its own final
-database into `build/rotator_rev1/views/`, and in run rev1-1 every one was
-read back.
+database into `build/rotator_rev1/views/`, and in runs rev1-1 and release-7
+every one was read back.
 
 The die outline, from the south pad row and 53% starting utilization, is
 4,790.40 by 3,054.24 µm (14,631,031 µm²), with a core of 4,080.00 by 2,343.60 µm.
@@ -86,15 +86,15 @@ Figures are release 1.2's and come from run release-7 (commit bc2792e, every
 stage from a clean checkout), from run synth-2 for the synthesized size, from
 route-5 for the starting utilization and from bench-5 for the testbench, whose
 figures sign-off's bench class gave again in release-7. The output bus at the
-typical corner comes from run rev1-1's timing reports on the same final
-database. Release 1.1's figures are the same but where the table below them
+typical corner comes from the timing reports of `make revision-views` on run
+release-7's build folder. Release 1.1's figures are the same but where the table below them
 says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at the slow corner, 5% OCV, every mode, register and macro paths | slack at least 0 | 0.745 ns | release-7 |
 | Hold at register and macro inputs, slow, typical and fast corners | slack at least 0 | 0.034 ns, at the fast corner | release-7 |
-| Output bus against `ob_clk` at 10 pF | output delay 5.0 ns, hold 1.0 ns | setup 1.000 ns and hold 0.081 ns slow, 0.678 and 0.967 ns typical, 0.493 and 1.504 ns fast | release-7, typical rev1-1 |
+| Output bus against `ob_clk` at 10 pF | output delay 5.0 ns, hold 1.0 ns | setup 1.000 ns and hold 0.081 ns slow, 0.678 and 0.967 ns typical, 0.493 and 1.504 ns fast | release-7 |
 | Slew, capacitance and fanout | Liberty and SDC limits | pass | release-7 |
 | Clock slew | 150 ps | 113.5 ps at the typical corner, pass at every corner | release-7 |
 | Port registers against their domain's mean clock arrival | 0.5 ns for the buses, 1.5 ns for SPI, 1.2 ns in shift | at most 0.162, 0.024 and 0.446 ns | release-7 |
