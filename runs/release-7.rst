@@ -36,8 +36,9 @@ Release 1.1 came out as in run release-6. Its final database is the same file
 byte for byte, and ``scripts/compare_gds.py`` with no layer skipped finds its
 GDS equal to release-6's on all 57 layers, fill included
 (``runs/release-7/compare_gds.txt``). Sign-off gave every figure and every
-item text of release-6 (build folders aside) but the RTL simulation's time
-and the power goal, which was 55 mW in release-6 and is 48 mW now
+item text of release-6 (build folders aside) but the RTL simulation's time,
+the ``lock`` class and the power goal, which was 55 mW in release-6 and is
+48 mW now
 (``runs/release-7/figures.txt``, from ``runs/release-7/compare_figures.py``).
 Every own check and each failing case passed after it: the netlist read-back,
 the floorplan and outline checks, the scan checks, the scan shift simulation,
@@ -51,8 +52,8 @@ The revision's stages wrote the same edited, routed and final databases and
 DEF as run rev1-1, byte for byte, and a GDS equal to rev1-1's on all 57
 layers. Its sign-off gave rev1-1's figures and item texts but the RTL
 simulation's time, and so the record of run rev1-1 describes this revision
-in full: the change, the routing of the 16 nets in 235 s with no violation
-left, the antenna results, the lengths of the changed nets and the timing of
+in full: the change, the routing of the 16 nets with no violation left
+(235 s here, 196 s there), the antenna results, the lengths of the changed nets and the timing of
 the read path. Sign-off's ``frozen`` class::
 
   PASS  frozen       16 of 16 items passed
