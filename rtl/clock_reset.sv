@@ -20,17 +20,18 @@ module clock_reset (
   output logic output_bus_clock,
   output logic spi_clock,
 
-  // Core domain resets
+  // Core domain resets and clears
   output logic core_chip_reset_n,
   output logic core_logic_reset_n,
-  output logic core_input_reset_n,
-  output logic core_output_reset_n,
+  output logic core_quiet,
+  output logic core_input_clear,
+  output logic core_output_clear,
 
-  // Bus domain resets
+  // Bus domain resets and clears
   output logic input_bus_reset_n,
-  output logic input_port_reset_n,
+  output logic input_port_clear,
   output logic output_bus_reset_n,
-  output logic output_port_reset_n,
+  output logic output_port_clear,
 
   // SPI resets
   output logic spi_chip_reset_n,
@@ -40,9 +41,9 @@ module clock_reset (
   logic core_reset_enabled;
   logic input_reset_enabled;
   logic output_reset_enabled;
-  logic core_logic_reset_in_n;
-  logic input_reset_in_n;
-  logic output_reset_in_n;
+  logic core_logic_request_n;
+  logic core_logic_reset_held_n;
+  logic output_port_clear_seen;
 
   // Put clk_core on every domain in test mode
   clock_mux u_input_bus_clock_mux (
@@ -71,11 +72,7 @@ module clock_reset (
   assign input_reset_enabled = input_reset && !test_mode;
   assign output_reset_enabled = output_reset && !test_mode;
 
-  assign core_logic_reset_in_n = chip_reset_n && !core_reset_enabled;
-  assign input_reset_in_n = chip_reset_n && !input_reset_enabled;
-  assign output_reset_in_n = chip_reset_n && !output_reset_enabled;
-
-  // Synchronize the core domain resets
+  // Synchronize the chip reset in the core domain
   reset_synchronizer u_core_chip_reset (
     .clock(core_clock),
     .reset_in_n(chip_reset_n),
@@ -83,28 +80,40 @@ module clock_reset (
     .reset_out_n(core_chip_reset_n)
   );
 
-  reset_synchronizer u_core_logic_reset (
+  // Assert the core reset on clock edges
+  // The request flop falls one edge before the core logic reset, and core_quiet
+  // holds the core's outputs to the ports and the register bank from that edge.
+  // Flops on other resets therefore never sample a core register while the
+  // reset clears it. On release core_quiet falls one edge before the reset, while
+  // the core logic is still held at its reset values.
+  always_ff @(posedge core_clock or negedge core_chip_reset_n) begin
+    if (!core_chip_reset_n) begin
+      core_logic_request_n <= 1'b0;
+      core_logic_reset_held_n <= 1'b0;
+    end else begin
+      core_logic_request_n <= !core_reset_enabled;
+      core_logic_reset_held_n <= core_logic_request_n;
+    end
+  end
+
+  assign core_logic_reset_n = test_mode ? chip_reset_n : core_logic_reset_held_n;
+  assign core_quiet = !core_logic_request_n && !test_mode;
+
+  // Clear the core sides of the port FIFOs
+  // The output side stays clear until the bus side has left its clear, so that
+  // no word that the core writes after the release is drained.
+  assign core_input_clear = input_reset_enabled;
+
+  synchronizer u_output_clear_return (
     .clock(core_clock),
-    .reset_in_n(core_logic_reset_in_n),
-    .test_mode(test_mode),
-    .reset_out_n(core_logic_reset_n)
+    .reset_n(core_chip_reset_n),
+    .data_in(output_port_clear),
+    .data_out(output_port_clear_seen)
   );
 
-  reset_synchronizer u_core_input_reset (
-    .clock(core_clock),
-    .reset_in_n(input_reset_in_n),
-    .test_mode(test_mode),
-    .reset_out_n(core_input_reset_n)
-  );
+  assign core_output_clear = output_reset_enabled || output_port_clear_seen;
 
-  reset_synchronizer u_core_output_reset (
-    .clock(core_clock),
-    .reset_in_n(output_reset_in_n),
-    .test_mode(test_mode),
-    .reset_out_n(core_output_reset_n)
-  );
-
-  // Synchronize the input bus resets
+  // Synchronize the input bus reset and clear
   reset_synchronizer u_input_bus_reset (
     .clock(input_bus_clock),
     .reset_in_n(chip_reset_n),
@@ -112,14 +121,14 @@ module clock_reset (
     .reset_out_n(input_bus_reset_n)
   );
 
-  reset_synchronizer u_input_port_reset (
+  synchronizer u_input_clear_sync (
     .clock(input_bus_clock),
-    .reset_in_n(input_reset_in_n),
-    .test_mode(test_mode),
-    .reset_out_n(input_port_reset_n)
+    .reset_n(input_bus_reset_n),
+    .data_in(input_reset_enabled),
+    .data_out(input_port_clear)
   );
 
-  // Synchronize the output bus resets
+  // Synchronize the output bus reset and clear
   reset_synchronizer u_output_bus_reset (
     .clock(output_bus_clock),
     .reset_in_n(chip_reset_n),
@@ -127,17 +136,17 @@ module clock_reset (
     .reset_out_n(output_bus_reset_n)
   );
 
-  reset_synchronizer u_output_port_reset (
+  synchronizer u_output_clear_sync (
     .clock(output_bus_clock),
-    .reset_in_n(output_reset_in_n),
-    .test_mode(test_mode),
-    .reset_out_n(output_port_reset_n)
+    .reset_n(output_bus_reset_n),
+    .data_in(output_reset_enabled),
+    .data_out(output_port_clear)
   );
 
   // Reset the SPI slave directly
   // The SPI clock runs only during a frame, so a synchronizer would release
-  // the slave too late for the first access after reset. Its frame logic is
-  // also held in reset while spi_cs_n is high.
+  // the slave too late for the first access after reset. The frame reset holds
+  // only spi_miso low while spi_cs_n is high, and nothing on the chip samples it.
   assign spi_chip_reset_n = chip_reset_n;
   assign spi_frame_reset_n = chip_reset_n && (!spi_select_n || test_mode);
 

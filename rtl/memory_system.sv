@@ -9,6 +9,7 @@ module memory_system (
   input  logic        word_valid,
   output logic        word_ready,
   input  logic [15:0] word_data,
+  input  logic        word_record,
   input  logic        word_eor,
 
   // Band control
@@ -239,6 +240,7 @@ module memory_system (
     .word_valid(word_valid),
     .word_ready(word_ready),
     .word_data(word_data),
+    .word_record(word_record),
     .word_eor(word_eor),
     .record_valid(record_valid),
     .record_row(record_row),

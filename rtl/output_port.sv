@@ -8,6 +8,7 @@ module output_port
   // Line words, core domain
   input  logic        core_clock,
   input  logic        core_reset_n,
+  input  logic        core_clear,
   input  logic        line_valid,
   output logic        line_ready,
   input  logic [31:0] line_data,
@@ -17,7 +18,7 @@ module output_port
   // Output bus, ob_clk_src domain
   input  logic        bus_clock,
   input  logic        bus_reset_n,
-  input  logic        port_reset_n,
+  input  logic        bus_clear,
   input  logic        bus_credit,
   output logic [15:0] bus_data,
   output logic        bus_valid,
@@ -42,8 +43,8 @@ module output_port
   logic                   send;
 
   // Cross to the output bus clock
-  // While the port is in reset the write side is held empty, so the core's
-  // writes are accepted and discarded.
+  // While the core side is cleared the core's line words are accepted and
+  // dropped, and while the bus side is cleared it drops every entry, one a cycle.
   async_fifo #(
     .WIDTH(34),
     .ADDRESS_BITS(ADDRESS_BITS)
@@ -51,18 +52,18 @@ module output_port
     .scan_en(scan_en),
     .write_clock(core_clock),
     .write_reset_n(core_reset_n),
-    .write_enable(line_valid),
+    .write_enable(line_valid && !core_clear),
     .write_data({line_single, line_end, line_data}),
     .write_full(write_full),
     .write_count(),
     .read_clock(bus_clock),
-    .read_reset_n(port_reset_n),
-    .read_enable(send && last_beat),
+    .read_reset_n(bus_reset_n),
+    .read_enable((send && last_beat) || bus_clear),
     .read_data({entry_single, entry_end, entry_data}),
     .read_empty(entry_empty)
   );
 
-  assign line_ready = !write_full;
+  assign line_ready = !write_full || core_clear;
 
   // Synchronize the credit line
   synchronizer u_credit_sync (
@@ -100,11 +101,13 @@ module output_port
   end
 
   // Send one beat a cycle while data and credit allow
-  assign send = !entry_empty && credit_count != '0;
+  assign send = !entry_empty && credit_count != '0 && !bus_clear;
   assign last_beat = beat_high || (entry_end && entry_single);
 
-  always_ff @(posedge bus_clock or negedge port_reset_n) begin
-    if (!port_reset_n) begin
+  always_ff @(posedge bus_clock or negedge bus_reset_n) begin
+    if (!bus_reset_n) begin
+      beat_high <= 1'b0;
+    end else if (bus_clear) begin
       beat_high <= 1'b0;
     end else if (send) begin
       beat_high <= !last_beat;
@@ -112,10 +115,9 @@ module output_port
   end
 
   // Launch the bus from flops beside the pads
-  // These flops are reset by rst_n alone. A port reset empties the FIFO, so
-  // the beat already on the bus completes its cycle and ob_valid falls at the
-  // next edge. Clearing it at once would cut the beat short and lose the
-  // credit that it has taken.
+  // The port's clear stops send, so the beat already on the bus completes its
+  // cycle and ob_valid falls at the next edge. Clearing these flops at once
+  // would cut the beat short and lose the credit that it has taken.
   always_ff @(posedge bus_clock or negedge bus_reset_n) begin
     if (!bus_reset_n) begin
       bus_valid <= 1'b0;

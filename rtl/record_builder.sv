@@ -10,10 +10,13 @@ module record_builder (
   input  logic [14:0] width,
   output logic        done,
 
-  // Input words
+  // Input entries
+  // An entry carries a boundary, the end of a row, or a boundary that ends its
+  // row. The last kind takes one cycle for both.
   input  logic        word_valid,
   output logic        word_ready,
   input  logic [15:0] word_data,
+  input  logic        word_record,
   input  logic        word_eor,
 
   // Records to the bucket pass
@@ -67,8 +70,8 @@ module record_builder (
       record_valid <= 1'b0;
       width_error <= 1'b0;
     end else begin
-      record_valid <= take & ~word_eor & ~too_wide & (column != band_width);
-      width_error <= take & ~word_eor & too_wide;
+      record_valid <= take & word_record & ~too_wide & (column != band_width);
+      width_error <= take & word_record & too_wide;
     end
   end
 

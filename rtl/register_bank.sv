@@ -9,6 +9,7 @@ module register_bank
 
   // SPI slave
   input  logic        spi_select_n,
+  output logic        frame_epoch,
   input  logic        write_request,
   input  logic [6:0]  write_address,
   input  logic [15:0] write_data,
@@ -68,6 +69,7 @@ module register_bank
   logic        select_synchronized;
   logic        select_previous;
   logic        frame_start;
+  logic        frame_end;
   logic        rows_legal;
   logic        width_legal;
   logic        start_written;
@@ -268,6 +270,19 @@ module register_bank
   end
 
   assign frame_start = select_previous && !select_synchronized;
+  assign frame_end = !select_previous && select_synchronized;
+
+  // Mark each frame's end for the SPI slave
+  // The slave restarts its edge count on the first edge that finds the epoch
+  // changed. The toggle comes at least two core cycles after spi_cs_n rises and
+  // long before the next frame's first edge, so it never meets a frame's edge.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      frame_epoch <= 1'b0;
+    end else if (frame_end) begin
+      frame_epoch <= !frame_epoch;
+    end
+  end
   assign status = {bist_busy, line_busy, sort_busy, load_busy};
 
   clock_gate u_snapshot_gate (

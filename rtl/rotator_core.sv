@@ -37,12 +37,13 @@ module rotator_core (
   logic        spi_clock;
   logic        core_chip_reset_n;
   logic        core_logic_reset_n;
-  logic        core_input_reset_n;
-  logic        core_output_reset_n;
+  logic        core_quiet;
+  logic        core_input_clear;
+  logic        core_output_clear;
   logic        input_bus_reset_n;
-  logic        input_port_reset_n;
+  logic        input_port_clear;
   logic        output_bus_reset_n;
-  logic        output_port_reset_n;
+  logic        output_port_clear;
   logic        spi_chip_reset_n;
   logic        spi_frame_reset_n;
   logic        core_reset;
@@ -52,6 +53,7 @@ module rotator_core (
   // Register access
   logic [6:0]  read_address;
   logic [15:0] read_data;
+  logic        frame_epoch;
   logic        write_request;
   logic [6:0]  write_address;
   logic [15:0] write_data;
@@ -60,6 +62,7 @@ module rotator_core (
   logic        word_valid;
   logic        word_ready;
   logic [15:0] word_data;
+  logic        word_record;
   logic        word_eor;
 
   // Band control
@@ -141,12 +144,13 @@ module rotator_core (
     .spi_clock(spi_clock),
     .core_chip_reset_n(core_chip_reset_n),
     .core_logic_reset_n(core_logic_reset_n),
-    .core_input_reset_n(core_input_reset_n),
-    .core_output_reset_n(core_output_reset_n),
+    .core_quiet(core_quiet),
+    .core_input_clear(core_input_clear),
+    .core_output_clear(core_output_clear),
     .input_bus_reset_n(input_bus_reset_n),
-    .input_port_reset_n(input_port_reset_n),
+    .input_port_clear(input_port_clear),
     .output_bus_reset_n(output_bus_reset_n),
-    .output_port_reset_n(output_port_reset_n),
+    .output_port_clear(output_port_clear),
     .spi_chip_reset_n(spi_chip_reset_n),
     .spi_frame_reset_n(spi_frame_reset_n)
   );
@@ -163,16 +167,18 @@ module rotator_core (
     .scan_en(scan_en),
     .bus_clock(input_bus_clock),
     .bus_reset_n(input_bus_reset_n),
-    .port_reset_n(input_port_reset_n),
+    .bus_clear(input_port_clear),
     .bus_data(ib_data),
     .bus_valid(ib_valid),
     .bus_end_of_row(ib_eor),
     .bus_credit(ib_credit),
     .core_clock(clk_core),
-    .core_reset_n(core_input_reset_n),
+    .core_reset_n(core_chip_reset_n),
+    .core_clear(core_input_clear),
     .word_valid(word_valid),
-    .word_ready(word_ready),
+    .word_ready(word_ready && !core_quiet),
     .word_data(word_data),
+    .word_record(word_record),
     .word_eor(word_eor)
   );
 
@@ -180,15 +186,16 @@ module rotator_core (
   output_port u_output_port (
     .scan_en(scan_en),
     .core_clock(clk_core),
-    .core_reset_n(core_output_reset_n),
-    .line_valid(line_valid),
+    .core_reset_n(core_chip_reset_n),
+    .core_clear(core_output_clear),
+    .line_valid(line_valid && !core_quiet),
     .line_ready(line_ready),
     .line_data(line_data),
     .line_end(line_end),
     .line_single(line_single),
     .bus_clock(output_bus_clock),
     .bus_reset_n(output_bus_reset_n),
-    .port_reset_n(output_port_reset_n),
+    .bus_clear(output_port_clear),
     .bus_credit(ob_credit),
     .bus_data(ob_data),
     .bus_valid(ob_valid),
@@ -200,6 +207,8 @@ module rotator_core (
     .clock(spi_clock),
     .chip_reset_n(spi_chip_reset_n),
     .frame_reset_n(spi_frame_reset_n),
+    .select_n(spi_cs_n),
+    .frame_epoch(frame_epoch),
     .mosi(spi_mosi),
     .miso(spi_miso),
     .read_address(read_address),
@@ -214,6 +223,7 @@ module rotator_core (
     .reset_n(core_chip_reset_n),
     .scan_en(scan_en),
     .spi_select_n(spi_cs_n),
+    .frame_epoch(frame_epoch),
     .write_request(write_request),
     .write_address(write_address),
     .write_data(write_data),
@@ -225,19 +235,19 @@ module rotator_core (
     .band_start(band_start),
     .band_rows(band_rows),
     .band_width(band_width),
-    .load_busy(load_busy),
-    .sort_busy(sort_busy),
-    .line_busy(line_busy),
-    .band_overflow(band_overflow),
-    .width_error(width_error),
-    .list_overflow(list_overflow),
-    .band_end(band_end),
-    .band_done(band_done),
+    .load_busy(load_busy && !core_quiet),
+    .sort_busy(sort_busy && !core_quiet),
+    .line_busy(line_busy && !core_quiet),
+    .band_overflow(band_overflow && !core_quiet),
+    .width_error(width_error && !core_quiet),
+    .list_overflow(list_overflow && !core_quiet),
+    .band_end(band_end && !core_quiet),
+    .band_done(band_done && !core_quiet),
     .bist_start(bist_start),
-    .bist_busy(bist_busy),
-    .bist_done(bist_done),
-    .bist_pass(bist_pass),
-    .bist_fail(bist_fail),
+    .bist_busy(bist_busy && !core_quiet),
+    .bist_done(bist_done && !core_quiet),
+    .bist_pass(bist_pass & {12{!core_quiet}}),
+    .bist_fail(bist_fail & {12{!core_quiet}}),
     .irq(irq)
   );
 
@@ -286,6 +296,7 @@ module rotator_core (
     .word_valid(word_valid),
     .word_ready(word_ready),
     .word_data(word_data),
+    .word_record(word_record),
     .word_eor(word_eor),
     .band_start(band_start),
     .band_rows(band_rows),

@@ -4,6 +4,8 @@ module spi_slave (
   input  logic        clock,
   input  logic        chip_reset_n,
   input  logic        frame_reset_n,
+  input  logic        select_n,
+  input  logic        frame_epoch,
   input  logic        mosi,
   output logic        miso,
 
@@ -20,6 +22,9 @@ module spi_slave (
   localparam logic [4:0] FRAME_EDGES = 5'd25;
 
   logic [4:0]  edge_count;
+  logic [4:0]  edges_before;
+  logic        epoch_seen;
+  logic        selected;
   logic [7:0]  command;
   logic [15:0] shift;
   logic        read;
@@ -28,22 +33,32 @@ module spi_slave (
   logic        last_data_edge;
 
   // Count rising edges in the frame
-  always_ff @(posedge clock or negedge frame_reset_n) begin
-    if (!frame_reset_n) begin
+  // spi_cs_n is sampled on each edge like spi_mosi, and an edge taken while it
+  // is high counts for nothing. The core toggles frame_epoch a few core cycles
+  // after spi_cs_n rises, so the first edge of the next frame restarts the
+  // count. Nothing here is cleared when spi_cs_n rises, which may happen
+  // together with the last edge of a frame.
+  assign selected = !select_n;
+  assign edges_before = frame_epoch != epoch_seen ? 5'd0 : edge_count;
+
+  always_ff @(posedge clock or negedge chip_reset_n) begin
+    if (!chip_reset_n) begin
       edge_count <= '0;
-    end else if (edge_count != FRAME_EDGES) begin
-      edge_count <= edge_count + 1'b1;
+      epoch_seen <= 1'b0;
+    end else if (selected) begin
+      edge_count <= edges_before == FRAME_EDGES ? FRAME_EDGES : edges_before + 1'b1;
+      epoch_seen <= frame_epoch;
     end
   end
 
   // Decode the edge being taken
-  assign command_done = edge_count == COMMAND_EDGES;
-  assign data_phase = edge_count >= COMMAND_EDGES && edge_count < LAST_DATA_EDGE;
-  assign last_data_edge = edge_count == LAST_DATA_EDGE - 1'b1;
+  assign command_done = selected && edges_before == COMMAND_EDGES;
+  assign data_phase = selected && edges_before >= COMMAND_EDGES && edges_before < LAST_DATA_EDGE;
+  assign last_data_edge = selected && edges_before == LAST_DATA_EDGE - 1'b1;
 
   // Shift in the command byte
   always_ff @(posedge clock) begin
-    if (edge_count < COMMAND_EDGES) begin
+    if (selected && edges_before < COMMAND_EDGES) begin
       command <= {command[6:0], mosi};
     end
   end
