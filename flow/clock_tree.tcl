@@ -753,60 +753,68 @@ unset_case_analysis [get_ports test_mode]
 # gate's tree and of the geometry registers' tree 16 loads in run grade-5,
 # against Liberty's limit of 8. Each such net keeps eight of its loads, in
 # order along its longer side, and a buffer of the same cell beside its driver
-# takes each further eight, so that no level is added.
+# takes each further eight, so that no level is added. The new buffers load the
+# driver's own net, which is split in turn when they take it over eight.
 set split_nets 0
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || $driver eq "NULL"
-      || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-      lappend loads $iterm
+set splitting 1
+while {$splitting} {
+  set splitting 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || $driver eq "NULL"
+        || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
     }
-  }
-  if {[llength $loads] <= 8} {
-    continue
-  }
-  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
-  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set loads [lsort -command [list apply {{axis a b} {
-    expr {[lindex [$a getAvgXY] $axis] < [lindex [$b getAvgXY] $axis] ? -1 : 1}
-  }} $axis] $loads]
-  set driver_inst [$driver getInst]
-  set parent [[$driver_inst findITerm A] getNet]
-  incr split_nets
-  set part 0
-  for {set first 8} {$first < [llength $loads]} {incr first 8} {
-    incr part
-    set buffer [odb::dbInst_create $block [$driver_inst getMaster] clkbuf_split_${split_nets}_$part]
-    set output [odb::dbNet_create $block clknet_split_${split_nets}_$part]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm X] connect $output
-    [$buffer findITerm VDD] connect [$block findNet VDD]
-    [$buffer findITerm VSS] connect [$block findNet VSS]
-    $buffer setLocation {*}[$driver_inst getLocation]
-    $buffer setPlacementStatus PLACED
-    foreach iterm [lrange $loads $first [expr {$first + 7}]] {
-      $iterm disconnect
-      $iterm connect $output
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+      }
     }
-  }
-  set parent_loads 0
-  foreach iterm [$parent getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr parent_loads
+    if {[llength $loads] <= 8} {
+      continue
     }
-  }
-  puts [format "  %s split from %d loads into %d nets, its driver's net now %d loads" \
-    [$net getName] [llength $loads] [expr {$part + 1}] $parent_loads]
-  if {$parent_loads > 8} {
-    error "splitting [$net getName] gave its driver's net [$parent getName] $parent_loads loads"
+    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -command [list apply {{axis a b} {
+      expr {[lindex [$a getAvgXY] $axis] < [lindex [$b getAvgXY] $axis] ? -1 : 1}
+    }} $axis] $loads]
+    set driver_inst [$driver getInst]
+    set parent [[$driver_inst findITerm A] getNet]
+    incr split_nets
+    set splitting 1
+    set part 0
+    for {set first 8} {$first < [llength $loads]} {incr first 8} {
+      incr part
+      set buffer [odb::dbInst_create $block [$driver_inst getMaster] clkbuf_split_${split_nets}_$part]
+      set output [odb::dbNet_create $block clknet_split_${split_nets}_$part]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm X] connect $output
+      [$buffer findITerm VDD] connect [$block findNet VDD]
+      [$buffer findITerm VSS] connect [$block findNet VSS]
+      $buffer setLocation {*}[$driver_inst getLocation]
+      $buffer setPlacementStatus PLACED
+      foreach iterm [lrange $loads $first [expr {$first + 7}]] {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    set parent_loads 0
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr parent_loads
+      }
+    }
+    puts [format "  %s split from %d loads into %d nets, its driver's net now %d loads" \
+      [$net getName] [llength $loads] [expr {$part + 1}] $parent_loads]
+    set parent_driver [$parent getFirstOutput]
+    if {$parent_loads > 8 && ($parent_driver eq "NULL"
+        || ![string match sg13g2_buf_* [[[$parent_driver getInst] getMaster] getName]])} {
+      error "splitting [$net getName] gave its driver's net [$parent getName] $parent_loads loads, and no buffer drives it"
+    }
   }
 }
 puts "clock nets over the fanout limit, split: $split_nets"
