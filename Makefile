@@ -630,11 +630,15 @@ enable-duty-fails:
 # models, with the clock gate checks bound in, and runs once, or once at the
 # core period of each grade where it has a core clock. The failing
 # cases build the register port bench on a register bank whose IRQ_ENABLE
-# resets to the wrong value and on a clock gate whose test enable is tied low,
-# the BIST bench on an edge buffer wrapper whose capture gate ignores BIST
-# reads, the free list bench on a free list whose pushes write no link, and
-# the memory system bench on three mutants of sign-off's draw that its bench
-# does not catch (26, 28 and 29).
+# resets to the wrong value, on a clock gate whose test enable is tied low, on
+# SPI slaves that lose a write whose spi_cs_n rises with edge 24 or write on an
+# aborted frame, and on a core_quiet that moves with the core reset, the BIST
+# bench on an edge buffer wrapper whose capture gate ignores BIST reads, the
+# free list bench on a free list whose pushes write no link, the memory system
+# bench on three mutants of sign-off's draw that its bench does not catch (26,
+# 28 and 29), the sweep bench on two wrong registered compares, the load rate
+# bench on an input port that writes every end of row as an entry of its own,
+# and the bus ports bench on the port faults that its reset checks exist for.
 UNIT_BENCH = tb/unit/run_benches --threads 4
 .PHONY: unit-bench unit-bench-fails
 
@@ -719,6 +723,147 @@ unit-bench-fails:
 	  echo "unit-bench-fails: the sweep bench failed, but not on the parity fill's registered word entries"; exit 1; \
 	else \
 	  echo "unit-bench-fails: the sweep bench failed on the parity fill's registered word entries as expected"; \
+	fi
+	@if $(UNIT_BENCH) --work build/unit_bench_load_without_merge --change rtl/input_port.sv \
+	    tests/cases/unit_bench_load_without_merge.sed load_rate; then \
+	  echo "unit-bench-fails: the benches passed an input port that writes every end of row as an entry of its own"; exit 1; \
+	elif ! grep -q -E "^ERROR load rate [0-9]+ records per 1000 core cycles, below 950" \
+	    build/unit_bench_load_without_merge/load_rate.run.log; then \
+	  echo "unit-bench-fails: the load rate bench failed, but not on the load rate"; exit 1; \
+	else \
+	  echo "unit-bench-fails: the load rate bench failed on the load rate as expected"; \
+	fi
+	@if $(UNIT_BENCH) --work build/unit_bench_spi_handoff --change rtl/spi_slave.sv \
+	    tests/cases/unit_bench_spi_handoff_frame_reset.sed register_port; then \
+	  echo "unit-bench-fails: the benches passed an SPI slave whose write hand-off is cleared when spi_cs_n rises"; exit 1; \
+	elif ! (for run in register_port register_port_100mhz; do \
+	    grep -q "^ERROR .*with spi_cs_n rising 0\.0 ns after edge 24: landed" build/unit_bench_spi_handoff/$$run.run.log || exit 1; \
+	  done); then \
+	  echo "unit-bench-fails: the register port bench failed, but not on a write whose spi_cs_n rises with edge 24 in both grades"; exit 1; \
+	else \
+	  echo "unit-bench-fails: the register port bench failed on a write whose spi_cs_n rises with edge 24 as expected"; \
+	fi
+	@if $(UNIT_BENCH) --work build/unit_bench_spi_aborted --change rtl/spi_slave.sv \
+	    tests/cases/unit_bench_spi_aborted_frame.sed register_port; then \
+	  echo "unit-bench-fails: the benches passed an SPI slave whose last data edge ignores frame_epoch"; exit 1; \
+	elif ! (for run in register_port register_port_100mhz; do \
+	    grep -q "^ERROR .*frame aborted after 23 edges with spi_cs_n rising 0\.0 ns after: landed 02 03fe 02" \
+	      build/unit_bench_spi_aborted/$$run.run.log || exit 1; \
+	  done); then \
+	  echo "unit-bench-fails: the register port bench failed, but not on a frame aborted after 23 edges in both grades"; exit 1; \
+	else \
+	  echo "unit-bench-fails: the register port bench failed on a frame aborted after 23 edges as expected"; \
+	fi
+	@if $(UNIT_BENCH) --work build/unit_bench_core_quiet --change rtl/clock_reset.sv \
+	    tests/cases/unit_bench_core_quiet.sed register_port; then \
+	  echo "unit-bench-fails: the benches passed a core_quiet that moves with the core logic reset"; exit 1; \
+	elif ! (for run in register_port register_port_100mhz; do \
+	    grep -q "^ERROR .*core_logic_reset_n fell without core_quiet rising one edge before" \
+	      build/unit_bench_core_quiet/$$run.run.log || exit 1; \
+	  done); then \
+	  echo "unit-bench-fails: the register port bench failed, but not on core_quiet in both grades"; exit 1; \
+	else \
+	  echo "unit-bench-fails: the register port bench failed on core_quiet as expected"; \
+	fi
+	@if $(UNIT_BENCH) --work build/unit_bench_bus_output_toggles_in_clear --change rtl/output_port.sv \
+	    tests/cases/unit_bench_bus_output_toggles_in_clear.sed bus_ports; then \
+	  echo "unit-bench-fails: the benches passed an output port that ignores ob_credit toggles during its reset"; exit 1; \
+	elif ! (for run in bus_ports bus_ports_100mhz; do \
+	    grep -q -E "^ERROR .* output port holds [0-9]+ beats of credit, expected [0-9]+" build/unit_bench_bus_output_toggles_in_clear/$$run.run.log || exit 1; \
+	  done); then \
+	  echo "unit-bench-fails: the bus ports bench failed, but not on the output credit count in both grades"; exit 1; \
+	else \
+	  echo "unit-bench-fails: the bus ports bench failed on the output credit count as expected"; \
+	fi
+	@if $(UNIT_BENCH) --work build/unit_bench_bus_output_send_in_clear --change rtl/output_port.sv \
+	    tests/cases/unit_bench_bus_output_send_in_clear.sed bus_ports; then \
+	  echo "unit-bench-fails: the benches passed an output port that keeps sending during its reset"; exit 1; \
+	elif ! (for run in bus_ports bus_ports_100mhz; do \
+	    grep -q -E "^ERROR .* ob_valid sampled low [0-9.]+ ns after the core edge of output reset [0-9]+, bound" build/unit_bench_bus_output_send_in_clear/$$run.run.log || exit 1; \
+	  done); then \
+	  echo "unit-bench-fails: the bus ports bench failed, but not on the ob_valid bound after an output port reset in both grades"; exit 1; \
+	else \
+	  echo "unit-bench-fails: the bus ports bench failed on the ob_valid bound after an output port reset as expected"; \
+	fi
+	@if $(UNIT_BENCH) --work build/unit_bench_bus_output_write_in_clear --change rtl/output_port.sv \
+	    tests/cases/unit_bench_bus_output_write_in_clear.sed bus_ports; then \
+	  echo "unit-bench-fails: the benches passed an output port that writes line words during its reset"; exit 1; \
+	elif ! (for run in bus_ports bus_ports_100mhz; do \
+	    grep -q -E "^ERROR .* beat [0-9a-f]+ sent, but the core wrote it while the output port was cleared" build/unit_bench_bus_output_write_in_clear/$$run.run.log || exit 1; \
+	  done); then \
+	  echo "unit-bench-fails: the bus ports bench failed, but not on a beat written during an output port reset in both grades"; exit 1; \
+	else \
+	  echo "unit-bench-fails: the bus ports bench failed on a beat written during an output port reset as expected"; \
+	fi
+	@if $(UNIT_BENCH) --work build/unit_bench_bus_output_half_kept --change rtl/output_port.sv \
+	    tests/cases/unit_bench_bus_output_half_kept.sed bus_ports; then \
+	  echo "unit-bench-fails: the benches passed an output port that keeps the beat half over its reset"; exit 1; \
+	elif ! (for run in bus_ports bus_ports_100mhz; do \
+	    grep -q -E "^ERROR .* beat [0-9a-f]+ sent, but the core wrote beat [0-9a-f]+ next" build/unit_bench_bus_output_half_kept/$$run.run.log || exit 1; \
+	  done); then \
+	  echo "unit-bench-fails: the bus ports bench failed, but not on the first beat after an output port reset in both grades"; exit 1; \
+	else \
+	  echo "unit-bench-fails: the bus ports bench failed on the first beat after an output port reset as expected"; \
+	fi
+	@if $(UNIT_BENCH) --work build/unit_bench_bus_input_clear_uncounted --change rtl/input_port.sv \
+	    tests/cases/unit_bench_bus_input_clear_uncounted.sed bus_ports; then \
+	  echo "unit-bench-fails: the benches passed an input port that drops words during its reset without their credit"; exit 1; \
+	elif ! (for run in bus_ports bus_ports_100mhz; do \
+	    grep -q -E "^ERROR input reset with 32 words waiting, [a-z0-9 ]+: sender holds [0-9]+ of 32 words of credit after draining" build/unit_bench_bus_input_clear_uncounted/$$run.run.log || exit 1; \
+	  done); then \
+	  echo "unit-bench-fails: the bus ports bench failed, but not on the credits of an input port reset with 32 words waiting in both grades"; exit 1; \
+	else \
+	  echo "unit-bench-fails: the bus ports bench failed on the credits of an input port reset with 32 words waiting as expected"; \
+	fi
+	@if $(UNIT_BENCH) --work build/unit_bench_bus_input_core_kept --change rtl/input_port.sv \
+	    tests/cases/unit_bench_bus_input_core_kept.sed bus_ports; then \
+	  echo "unit-bench-fails: the benches passed an input port whose core side keeps its entries during the reset"; exit 1; \
+	elif ! (for run in bus_ports bus_ports_100mhz; do \
+	    grep -q -E "^ERROR .* input word boundary [0-9a-f]+ sent before input reset [0-9]+ read after it" build/unit_bench_bus_input_core_kept/$$run.run.log || exit 1; \
+	  done); then \
+	  echo "unit-bench-fails: the bus ports bench failed, but not on a word from before an input port reset in both grades"; exit 1; \
+	else \
+	  echo "unit-bench-fails: the bus ports bench failed on a word from before an input port reset as expected"; \
+	fi
+	@if $(UNIT_BENCH) --work build/unit_bench_bus_input_held_kept --change rtl/input_port.sv \
+	    tests/cases/unit_bench_bus_input_held_kept.sed bus_ports; then \
+	  echo "unit-bench-fails: the benches passed an input port that keeps its held boundary over the reset"; exit 1; \
+	elif ! (for run in bus_ports bus_ports_100mhz; do \
+	    grep -q -E "^ERROR .* input word boundary [0-9a-f]+ sent during input reset [0-9]+ read after it" build/unit_bench_bus_input_held_kept/$$run.run.log || exit 1; \
+	  done); then \
+	  echo "unit-bench-fails: the bus ports bench failed, but not on a word sent during an input port reset in both grades"; exit 1; \
+	else \
+	  echo "unit-bench-fails: the bus ports bench failed on a word sent during an input port reset as expected"; \
+	fi
+	@if $(UNIT_BENCH) --work build/unit_bench_bus_input_held_credit --change rtl/input_port.sv \
+	    tests/cases/unit_bench_bus_input_held_credit.sed bus_ports; then \
+	  echo "unit-bench-fails: the benches passed an input port that returns the credit of its held boundary"; exit 1; \
+	elif ! (for run in bus_ports bus_ports_100mhz; do \
+	    grep -q -E "^ERROR .* input credit returned early: sender holds [0-9]+ words of credit while [0-9]+ words wait" build/unit_bench_bus_input_held_credit/$$run.run.log || exit 1; \
+	  done); then \
+	  echo "unit-bench-fails: the bus ports bench failed, but not on the credit of the held boundary in both grades"; exit 1; \
+	else \
+	  echo "unit-bench-fails: the bus ports bench failed on the credit of the held boundary as expected"; \
+	fi
+	@if $(UNIT_BENCH) --work build/unit_bench_bus_input_merge_column --change rtl/input_port.sv \
+	    tests/cases/unit_bench_bus_input_merge_column.sed bus_ports; then \
+	  echo "unit-bench-fails: the benches passed an input port that writes the wrong column with a held boundary"; exit 1; \
+	elif ! (for run in bus_ports bus_ports_100mhz; do \
+	    grep -q -E "^ERROR .* input entry carries boundary [0-9a-f]+, expected boundary [0-9a-f]+" build/unit_bench_bus_input_merge_column/$$run.run.log || exit 1; \
+	  done); then \
+	  echo "unit-bench-fails: the bus ports bench failed, but not on the column of a held boundary in both grades"; exit 1; \
+	else \
+	  echo "unit-bench-fails: the bus ports bench failed on the column of a held boundary as expected"; \
+	fi
+	@if $(UNIT_BENCH) --work build/unit_bench_bus_input_merge_flag --change rtl/input_port.sv \
+	    tests/cases/unit_bench_bus_input_merge_flag.sed bus_ports; then \
+	  echo "unit-bench-fails: the benches passed an input port that drops the end of row written with a held boundary"; exit 1; \
+	elif ! (for run in bus_ports bus_ports_100mhz; do \
+	    grep -q -E "^ERROR .* input entry carries boundary [0-9a-f]+, expected end of row" build/unit_bench_bus_input_merge_flag/$$run.run.log || exit 1; \
+	  done); then \
+	  echo "unit-bench-fails: the bus ports bench failed, but not on the end of row written with a held boundary in both grades"; exit 1; \
+	else \
+	  echo "unit-bench-fails: the bus ports bench failed on the end of row written with a held boundary as expected"; \
 	fi
 
 # Hand-off views, pad list, scan order and timing reports

@@ -230,9 +230,12 @@ After ``rst_n`` you, as the sender, hold 32 words of credit, and ``ib_credit`` i
 0. You may send a word only while you hold credit, and each word uses one. Each
 toggle of ``ib_credit``, rising or falling, returns four words. The chip toggles
 ``ib_credit`` at most once in four ``ib_clk`` cycles, so you can synchronize it
-with two flops in your own clock. The chip returns every word that it received:
+with two flops in your own clock. The chip returns every word that it received
 when the core has taken the word, when an input port reset discards it, or when it
-arrives while the input port is in reset. Credit is returned four words at a time,
+arrives while the input port is in reset. An end-of-row word that follows a
+boundary shares that boundary's place in the input FIFO, so its credit comes back
+as soon as it arrives. The port holds the latest boundary word until the next
+word arrives, and that word's credit waits with it. Credit is returned four words at a time,
 so up to three words that the chip has taken or dropped can stay unreturned until
 more words arrive. Words wait in the input FIFO, and their credits with them,
 while no band is loading.
@@ -351,8 +354,12 @@ lands within 6 core cycles of edge 24, while the core takes the read snapshot of
 the next frame no earlier than 2 core cycles after ``spi_cs_n`` falls, so the
 gap lets a read frame show the write of the frame before it. The 100 ns of the
 table covers this with margin for the pads and clock tree. ``spi_cs_n`` may rise
-at once after edge 24 of a write frame: the SPI slave holds the write until edge
-24 of the next write frame, and only ``rst_n`` clears it.
+at once after edge 24 of a write frame. The chip samples ``spi_cs_n`` on each
+rising edge of ``spi_sclk``, as it samples ``spi_mosi``, and clears nothing when
+``spi_cs_n`` rises, so the write is taken whole. The SPI slave then holds it
+until edge 24 of the next write frame, and only ``rst_n`` clears it. The core
+marks the end of each frame a few core cycles after ``spi_cs_n`` rises, and the
+first edge of the next frame starts a new count from that mark.
 
 
 Registers
@@ -539,7 +546,9 @@ STATUS (0x05)
      - RO
      - 0
      - ``SORT_BUSY``: 1 while a loaded band waits for its turn, or is being
-       merged or swept
+       merged or swept, until its last record has been read from its half,
+       which is then free for the next load. The lines of the columns after
+       that record come from the active list alone.
    * - [2]
      - RO
      - 0
@@ -752,7 +761,8 @@ never overflows. A larger band fits when its buckets fill their blocks.
 On a load overflow, ``BAND_OVERFLOW`` is set and the rest of the band's records
 are dropped. Its rows are still counted, so the next band starts at the right
 word. The band sends no line at all, and it ends with ``BAND_DONE`` in its turn.
-You can split it and send the parts as new bands.
+Its records never reach the active list, so it sets no ``LIST_OVERFLOW``. You can
+split it and send the parts as new bands.
 
 Active-list overflow
 --------------------
@@ -889,8 +899,8 @@ reset.
      - Nothing
      - Low for at least 100 ns. SPI frames may start at once after ``rst_n``
        rises. The input port accepts words from the fourth rising edge of
-       ``ib_clk``, and the output port sends from the fourth rising edge of
-       ``ob_clk_src``.
+       ``ib_clk``. Send no word before that edge. The output port sends from
+       the fourth rising edge of ``ob_clk_src``.
    * - ``CORE_RESET``
      - Record builder, bucket pass, merge pass, sweep, fill, the state of both
        halves, the bucket valid bits, the active list and the BIST engine
@@ -898,22 +908,25 @@ reset.
      - Asserted for at least 200 ns. ``START`` and ``BIST_START`` are accepted in
        any frame after the releasing frame.
    * - ``INPUT_RESET``
-     - Input capture and the input FIFO, both pointers. Words that arrive while
-       it is asserted are dropped.
+     - The words in the input FIFO and the boundary word that the port holds.
+       Words that arrive while it is asserted are dropped.
      - Input credit logic, which returns the credits of all dropped words, and
        the core
-     - Asserted for at least 200 ns. Words are accepted from 150 ns after
+     - Asserted for at least 600 ns. Words are accepted from 150 ns after
        ``spi_cs_n`` rises at the end of the releasing frame.
    * - ``OUTPUT_RESET``
-     - Output FIFO, both pointers. The beat already on the bus completes its
-       cycle, and ``ob_valid`` falls at the next edge. Line words that the core
-       writes meanwhile are accepted and discarded.
+     - The lines in the output FIFO. The beat already on the bus completes its
+       cycle, and you sample ``ob_valid`` low at a rising edge of ``ob_clk`` at
+       most 6 core cycles and 4.5 cycles of ``ob_clk_src`` after edge 24 of the
+       write that asserts it. Line words that the core writes meanwhile are
+       accepted and discarded.
      - Output credit count and its edge detector, and the core
-     - Asserted for at least 200 ns. After release the port sends what the core
+     - Asserted for at least 600 ns. After release the port sends what the core
        writes next, which can be the rest of a line.
 
-The 200 ns minimum of a soft reset is always met, because two frames are at least
-1.2 µs apart.
+The minimum length of each soft reset is always met, because two frames are at
+least 1.2 µs apart. A port reset needs 600 ns, so that the port can drop a full
+FIFO one entry a cycle.
 
 While ``rst_n`` is low, ``ib_credit``, ``ob_valid``, ``spi_miso`` and ``irq`` are
 0, and frames on the SPI port are ignored. Reset your own credit
@@ -939,7 +952,9 @@ Input port reset
 ----------------
 
 The input port reset discards the words in the input FIFO and every word that
-arrives while it is asserted, and returns their credits on ``ib_credit``. Your
+arrives while it is asserted, and returns their credits on ``ib_credit``. The
+port takes it on ``ib_clk`` edges through a synchronizer, and the core drops the
+FIFO's words one a cycle. Your
 own credit count is therefore unaffected. A word that arrives less than 150 ns
 after the releasing frame ends may still be dropped, and its credit is then
 returned too. The core is not reset. If a band was loading, the words that follow
@@ -950,10 +965,12 @@ Output port reset
 -----------------
 
 The output port reset empties the output FIFO, and the core's line words are
-accepted and discarded while it is asserted, so the core is never held up by it.
-The beat already on the bus completes its cycle, and ``ob_valid`` falls with
-the next beat's change, so that you sample it low at the following rising edge
-of ``ob_clk``. A line cut by the reset has no ``ob_eoc``.
+accepted and discarded while it is asserted, and for a few core cycles after the
+port has left it, so the core is never held up by it. The port takes the reset
+on ``ob_clk_src`` edges through a synchronizer. The beat already on the bus
+completes its cycle, and ``ob_valid`` falls with the next beat's change, so that
+you sample it low at the following rising edge of ``ob_clk``, within the bound
+that the Resets table gives. A line cut by the reset has no ``ob_eoc``.
 
 After the release the port sends what the core writes next. When the core is in
 the middle of a line at the release, the rest of that line is sent, ending with

@@ -40,13 +40,16 @@ the band that is swept and the band that is loaded may differ in size.
    * - Input port
      - ``ib_clk``
      - Captures ``ib_data``, ``ib_valid`` and ``ib_eor`` at the pads, writes them
-       into an asynchronous FIFO of 32 words towards the core clock, and returns
-       credits on ``ib_credit``. A FIFO word is 17 bits, the 16 data bits and the
-       end-of-row bit.
+       into an asynchronous FIFO of 32 entries towards the core clock, and
+       returns credits on ``ib_credit``. An entry is 18 bits, the 16 data bits,
+       a record bit and an end-of-row bit. The port holds each boundary word
+       until the next word arrives, and an end-of-row word that follows a
+       boundary goes into that boundary's entry.
    * - Record builder
      - ``clk_core``
      - Counts rows, tags each boundary with its row, and checks the column against
-       the band width.
+       the band width, one FIFO entry a cycle. A boundary that ends its row takes
+       one cycle for both.
    * - Bucket pass
      - ``clk_core``
      - Appends each record to the chain of its bucket in the loading half.
@@ -407,8 +410,13 @@ records under Weaknesses. The loading half's macros serve only the bucket pass,
 at one half-word write a cycle.
 
 The testbench measures three figures in its sustained workload run, in core
-cycles or in cycles of ``ob_clk_src``, so they are the same limits on both
-grades. Their limits are binding.
+cycles or in cycles of ``ob_clk_src``. Their limits are binding. At 100 MHz the
+input bus carries one word a core cycle, end-of-row words included, so a band
+of *N* records in *R* rows loads at no more than *N* / (*N* + *R*) records a
+cycle, and the limit of 950 applies up to that bound. At 85 MHz the input bus
+brings 1.18 words a core cycle, and the load takes a boundary that ends its row
+in one cycle, so the bus sets the rate only in bands with fewer than six
+boundaries a row.
 
 .. list-table:: Throughput figures
    :header-rows: 1
@@ -419,13 +427,13 @@ grades. Their limits are binding.
      - Limit
    * - ``records_per_kcycle``
      - Records per 1,000 core cycles through the slowest of the bucket pass,
-       merge pass and sweep, in a band in which every column holds at least 64
-       records
+       merge pass and sweep, in every band in which every column holds at least
+       64 records, whatever its row count
      - at least 950
    * - ``out_busy_pct``
      - Cycles of ``ob_clk_src`` with a beat on the output bus, in percent, from the
-       first to the last beat of a band with at most 8 records in any column, with
-       credits always available
+       first to the last beat of a band of 1,024 rows with at most 8 records in
+       any column, with credits always available
      - at least 95
    * - ``bist_cycles``
      - Core cycles from the BIST start written over SPI to the done flag
@@ -435,7 +443,9 @@ The testbench cannot see the stages inside the chip, so it bounds each stage fro
 the pins. The bucket pass is timed by the credit returns of the input words, the
 merge pass by the time from the end of the load to the first line, and the sweep
 by the time between the end-of-column marks of its first and last lines. The
-merge figure therefore covers the first bucket alone. The run also prints, as a
+merge figure therefore covers the first bucket alone and includes the sweep of
+its first column, so it is a lower bound of the merge pass. Taking one cycle off
+for each record of that column gives a closer bound. The run also prints, as a
 note outside the figure, a lower bound for the merge over every bucket: all the
 band's records over the time from the end of the load to the end of the line of
 the last bucket's first column, which can be swept only once every bucket has
@@ -568,7 +578,7 @@ Gray-coded pointers, or a toggle handshake.
      - Scheme
    * - Input words
      - ``ib_clk`` to ``clk_core``
-     - Asynchronous FIFO of 32 words of 17 bits, Gray pointers
+     - Asynchronous FIFO of 32 entries of 18 bits, Gray pointers
    * - Line words
      - ``clk_core`` to ``ob_clk_src``
      - Asynchronous FIFO of 16 entries of 34 bits, Gray pointers
@@ -588,9 +598,17 @@ Gray-coded pointers, or a toggle handshake.
        ``spi_cs_n`` fall, held stable until the frame ends. The other
        registers are read directly, because they change only by SPI writes,
        which land before the next frame can start.
-   * - Soft resets
+   * - Port resets
      - ``clk_core`` to ``ib_clk`` and ``ob_clk_src``
-     - Reset synchronizers, asynchronous assertion and synchronous release
+     - Two-flop synchronizer, whose output clears the port's bus side on
+       clock edges
+   * - Output port clear, back to the core
+     - ``ob_clk_src`` to ``clk_core``
+     - Two-flop synchronizer
+   * - Frame epoch
+     - ``clk_core`` to ``spi_sclk``
+     - Toggled a few core cycles after ``spi_cs_n`` rises, sampled on the next
+       frame's edges, long after it has settled
    * - ``rst_n``
      - Pad to every clocked domain
      - Reset synchronizer in each domain
@@ -1185,25 +1203,52 @@ Resets
 
 ``rst_n`` resets every domain. It is asserted at once everywhere and released
 through a two-flop reset synchronizer in each clocked domain. The SPI slave has
-no free-running clock, so its bit counter is reset directly by ``rst_n`` and while
-``spi_cs_n`` is high, with no synchronizer. The write that the slave hands to
-the core (its request toggle, address and data) is reset by ``rst_n`` alone, so
-``spi_cs_n`` can rise at once after the last edge without losing a write that
-the core has not yet taken.
+no free-running clock, so it takes ``rst_n`` directly, with no synchronizer.
+It samples ``spi_cs_n`` on each rising edge of ``spi_sclk``, as it samples
+``spi_mosi``, and an edge taken while ``spi_cs_n`` is high counts for nothing.
+Its edge count restarts on the first edge that finds the core's frame epoch
+changed, which the register bank toggles two to four core cycles after it sees
+``spi_cs_n`` rise, long before the next frame can start. Nothing that the write
+hand-off samples is cleared when ``spi_cs_n`` rises, so ``spi_cs_n`` may rise
+together with edge 24, and the write that the slave hands to the core (its
+request toggle, address and data) is reset by ``rst_n`` alone. ``spi_cs_n``
+still holds ``spi_miso`` low between frames.
 
 The register port also has three soft resets, for the core, the input port and the
-output port, and each can be used alone. A soft reset must never leave the two
-ends of a credit link disagreeing. The input port's credit counter and the
-``ib_credit`` flop are reset by ``rst_n`` alone, and the input port returns the
-credits of the words that it discards. The output port's credit count, its
-synchronizer and its edge detector are also reset by ``rst_n`` alone, so the
-output port reset neither loses credit nor counts a false toggle, and toggles made
-while it is asserted are counted, however many resets follow one another. After
-``rst_n`` the edge detector takes the synchronized level of ``ob_credit`` during
-its first cycles as the starting level, and counts no toggle then. While
-``test_mode`` is high, every reset net follows ``rst_n`` alone and the soft resets
-are held off, so that shifting through the reset synchronizers and control
-registers resets nothing.
+output port, and each can be used alone. No soft reset clears a flop
+asynchronously where a flop on another reset samples it. Each port reset
+reaches its bus domain through a two-flop synchronizer, whose output is a
+synchronous clear of the port's bus side, and in the core domain it is a
+synchronous clear as well. A cleared side drops what it would write and reads
+and drops one FIFO entry a cycle, so no FIFO pointer is ever reset by a soft
+reset, and every change that a port reset makes is a timed path. The output
+port's core side stays clear until the bus side's clear has come back through
+a synchronizer, so that the bus side never drops a word that the core writes
+after the release.
+
+A soft reset must never leave the two ends of a credit link disagreeing. The
+input port's credit counter and the ``ib_credit`` flop are reset by ``rst_n``
+alone, and the input port returns the credits of the words that it discards.
+The output port's credit count, its synchronizer and its edge detector are also
+reset by ``rst_n`` alone, so the output port reset neither loses credit nor
+counts a false toggle, and toggles made while it is asserted are counted,
+however many resets follow one another. After ``rst_n`` the edge detector takes
+the synchronized level of ``ob_credit`` during its first cycles as the starting
+level, and counts no toggle then.
+
+The core reset is requested by a flop on ``clk_core``, and the core logic reset
+falls one edge later. From the request's edge, ``core_quiet`` holds the core's
+outputs to the register bank and the two FIFOs at 0, so that no flop on another
+reset samples a core register while the reset clears it. On release
+``core_quiet`` falls one edge before the core logic reset rises, while the core
+logic still holds its reset values. The SRAM macros have no reset. The core
+logic reset can change their inputs in the cycle in which it falls, on paths
+that nothing times, but no band reads a word that it has not written, so what
+they take then does not matter.
+
+While ``test_mode`` is high, every reset net follows ``rst_n`` alone and the soft
+resets are held off, so that shifting through the reset synchronizers and
+control registers resets nothing.
 
 What each reset clears, its minimum length, and when each port accepts again are
 given in the Band rotator interface, section Resets.
@@ -1645,7 +1690,10 @@ port strip above their pads. A ``spi_miso`` launched
 on the falling edge of ``spi_sclk`` would have only 25 − 20 = 5 ns for the clock
 pad, clock to output and the output pad, which does not fit at the slow corner.
 ``spi_miso`` therefore changes after the rising edge, which gives it 30 ns, and a
-read has one turnaround bit.
+read has one turnaround bit. ``spi_cs_n`` has the input delays of ``spi_mosi``,
+20 ns at most and 0 ns at least, and the SPI slave samples it as data. Its rise
+together with edge 24 is therefore a hold check at the flops that sample it, and
+the flow pads that path as it pads the path of ``spi_mosi``.
 
 
 Speed grade

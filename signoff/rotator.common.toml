@@ -114,7 +114,13 @@ reason = "The core synchronizes the select to take its read snapshot when a fram
 scheme = "other"
 from = ["spi_cs_n"]
 to = ["*u_spi_slave*"]
-reason = "The select holds the SPI frame logic in reset between frames. It falls at least 25 ns before the first rising spi_sclk, and its input delay times the release against spi_sclk."
+reason = "The SPI clock samples spi_cs_n on each rising edge like spi_mosi, and its input delays time it against spi_sclk. It falls at least 30 ns before the first edge of a frame and rises no earlier than the last. The select also holds spi_miso low between frames, and nothing on the chip samples spi_miso."
+
+[[crossing]]
+scheme = "other"
+from = ["*u_register_bank*frame_epoch"]
+to = ["*u_spi_slave*"]
+reason = "The core toggles the frame epoch two to four core cycles after spi_cs_n rises. spi_cs_n then stays high for at least 100 ns and falls at least 30 ns before the next frame's first edge, so no spi_sclk edge comes while the epoch changes."
 
 [[crossing]]
 scheme = "other"
@@ -123,9 +129,15 @@ to = ["*u_spi_slave*"]
 reason = "SPI read. The core copies its changing registers into a snapshot within four core cycles of the select falling, and the settings change only by SPI writes, which land before the next frame. The SPI slave loads the value at the ninth spi_sclk edge, at least 400 ns after the select falls."
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["*input_reset", "*output_reset"]
-reason = "The soft resets of the input and output ports are core register bits that reach the bus domains only through reset synchronizers."
+reason = "The soft resets of the input and output ports are core register bits that reach each bus domain only through a two-flop synchronizer, whose output clears the port's bus side on clock edges."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_output_clear_sync*"]
+to = ["*u_output_clear_return*"]
+reason = "The output port's bus-side clear returns to the core through a two-flop synchronizer, which keeps the core side clear until the bus side has left its clear."
 
 [[crossing]]
 scheme = "static"

@@ -6,11 +6,11 @@ module free_list_tb;
 
   localparam longint WAIT_LIMIT = 200000;
 
-  // Band description, each word {end of row, column}
+  // Band description, each input FIFO entry {record, end of row, column}
   typedef struct {
     int rows;
     int width;
-    logic [16:0] words[$];
+    logic [17:0] words[$];
   } band_t;
 
   logic        clock = 1'b0;
@@ -19,6 +19,7 @@ module free_list_tb;
   logic        word_valid;
   logic        word_ready;
   logic [15:0] word_data;
+  logic        word_record;
   logic        word_eor;
   logic        band_start = 1'b0;
   logic [10:0] band_rows = '0;
@@ -49,6 +50,7 @@ module free_list_tb;
     .word_valid(word_valid),
     .word_ready(word_ready),
     .word_data(word_data),
+    .word_record(word_record),
     .word_eor(word_eor),
     .band_start(band_start),
     .band_rows(band_rows),
@@ -96,7 +98,7 @@ module free_list_tb;
   int          errors = 0;
   longint      cycle = 0;
   int          ready_percent = 100;
-  logic [16:0] feed_words [$];
+  logic [17:0] feed_words [$];
   int          feed_next = 0;
   int          expected_items [$];
   int          band_sizes [$];
@@ -131,9 +133,11 @@ module free_list_tb;
   always_comb begin
     word_valid = feed_next < feed_words.size();
     word_data = '0;
+    word_record = 1'b0;
     word_eor = 1'b0;
     if (word_valid) begin
-      word_data = {1'b0, feed_words[feed_next][14:0]};
+      word_data = feed_words[feed_next][15:0];
+      word_record = feed_words[feed_next][17];
       word_eor = feed_words[feed_next][16];
     end
   end
@@ -311,10 +315,11 @@ module free_list_tb;
     int keys[$];
     int row = 0;
     foreach (band.words[i]) begin
+      if (band.words[i][17]) begin
+        records.push_back((row << 14) | int'(band.words[i][13:0]));
+      end
       if (band.words[i][16]) begin
         row++;
-      end else begin
-        records.push_back((row << 14) | int'(band.words[i][13:0]));
       end
     end
     foreach (records[i]) begin
@@ -328,14 +333,31 @@ module free_list_tb;
     band_sizes.push_back(records.size());
   endfunction
 
+  // Add a boundary as its own input FIFO entry
+  function automatic void add_boundary(ref band_t band, input int column);
+    band.words.push_back({2'b10, 16'(column)});
+  endfunction
+
+  // End a row as the input port does
+  // An end of row that follows a boundary goes into the boundary's entry, and
+  // any other is a bare end-of-row entry.
+  function automatic void add_end_of_row(ref band_t band);
+    int last = band.words.size() - 1;
+    if (last >= 0 && band.words[last][17:16] == 2'b10) begin
+      band.words[last][16] = 1'b1;
+    end else begin
+      band.words.push_back(18'h10000);
+    end
+  endfunction
+
   // Given columns in every row
   function automatic band_t column_band(int rows, int width, int columns[$]);
     band_t band;
     band.rows = rows;
     band.width = width;
     for (int r = 0; r < rows; r++) begin
-      foreach (columns[i]) band.words.push_back(17'(columns[i]));
-      band.words.push_back(17'h10000);
+      foreach (columns[i]) add_boundary(band, columns[i]);
+      add_end_of_row(band);
     end
     return band;
   endfunction
@@ -347,8 +369,8 @@ module free_list_tb;
     band.width = width;
     for (int r = 0; r < rows; r++) begin
       int count = $urandom_range(0, most);
-      for (int i = 0; i < count; i++) band.words.push_back(17'($urandom_range(0, width - 1)));
-      band.words.push_back(17'h10000);
+      for (int i = 0; i < count; i++) add_boundary(band, $urandom_range(0, width - 1));
+      add_end_of_row(band);
     end
     return band;
   endfunction

@@ -8,11 +8,12 @@ module memory_system_tb;
 
   localparam int MAX_BANDS = 64;
 
-  // Band description
+  // Band description, one element of each queue for each input FIFO entry
   typedef struct {
     int rows;
     int width;
     int words[$];
+    int record[$];
     int eor[$];
   } band_t;
 
@@ -22,6 +23,7 @@ module memory_system_tb;
   logic        word_valid;
   logic        word_ready;
   logic [15:0] word_data;
+  logic        word_record;
   logic        word_eor;
   logic        band_start;
   logic [10:0] band_rows;
@@ -62,6 +64,7 @@ module memory_system_tb;
     .word_valid(word_valid),
     .word_ready(word_ready),
     .word_data(word_data),
+    .word_record(word_record),
     .word_eor(word_eor),
     .band_start(band_start),
     .band_rows(band_rows),
@@ -154,33 +157,27 @@ module memory_system_tb;
     for (int i = 0; i < band.words.size(); i++) begin
       int word = band.words[i];
       int column = word & 16'h7fff;
-      if (band.eor[i]) begin
-        row++;
-        continue;
-      end
-      if ((word & 16'h8000) != 0 || column > band.width) begin
+      int bucket = column >> 6;
+      if (band.record[i] && ((word & 16'h8000) != 0 || column > band.width)) begin
         expected_errors++;
-        continue;
-      end
-      if (column == band.width || overflow) begin
-        continue;
-      end
-      begin
-        int bucket = column >> 6;
+      end else if (band.record[i] && column < band.width && !overflow) begin
         if (fill[bucket] == 0 || fill[bucket] == 16) begin
           if (blocks == USABLE_BLOCKS) begin
             overflow = 1;
             expected_overflows++;
-            continue;
+          end else begin
+            blocks++;
+            fill[bucket] = 1;
           end
-          blocks++;
-          fill[bucket] = 1;
         end else begin
           fill[bucket]++;
         end
+        if (!overflow) begin
+          order.push_back((row << 14) | column);
+          records++;
+        end
       end
-      order.push_back((row << 14) | column);
-      records++;
+      if (band.eor[i]) row++;
     end
     expected_skip[index] = overflow;
     expected_items[index].delete();
@@ -197,6 +194,27 @@ module memory_system_tb;
           end
         end
       end
+    end
+  endfunction
+
+  // Add a boundary as its own input FIFO entry
+  function automatic void add_boundary(ref band_t band, input int column);
+    band.words.push_back(column);
+    band.record.push_back(1);
+    band.eor.push_back(0);
+  endfunction
+
+  // End a row as the input port does
+  // An end of row that follows a boundary goes into the boundary's entry, and
+  // any other is a bare end-of-row entry.
+  function automatic void add_end_of_row(ref band_t band);
+    int last = band.words.size() - 1;
+    if (last >= 0 && band.record[last] && !band.eor[last]) begin
+      band.eor[last] = 1;
+    end else begin
+      band.words.push_back(0);
+      band.record.push_back(0);
+      band.eor.push_back(1);
     end
   endfunction
 
@@ -219,11 +237,9 @@ module memory_system_tb;
         end else begin
           column = $urandom_range(0, width - 1);
         end
-        band.words.push_back(column);
-        band.eor.push_back(0);
+        add_boundary(band, column);
       end
-      band.words.push_back(0);
-      band.eor.push_back(1);
+      add_end_of_row(band);
     end
     return band;
   endfunction
@@ -235,11 +251,9 @@ module memory_system_tb;
     band.width = width;
     for (int r = 0; r < rows; r++) begin
       for (int c = 0; c < width; c++) begin
-        band.words.push_back(c);
-        band.eor.push_back(0);
+        add_boundary(band, c);
       end
-      band.words.push_back(0);
-      band.eor.push_back(1);
+      add_end_of_row(band);
     end
     return band;
   endfunction
@@ -251,11 +265,9 @@ module memory_system_tb;
     band.width = width;
     for (int r = 0; r < rows; r++) begin
       foreach (columns[i]) begin
-        band.words.push_back(columns[i]);
-        band.eor.push_back(0);
+        add_boundary(band, columns[i]);
       end
-      band.words.push_back(0);
-      band.eor.push_back(1);
+      add_end_of_row(band);
     end
     return band;
   endfunction
@@ -267,15 +279,12 @@ module memory_system_tb;
     band.width = 1000;
     for (int r = 0; r < 1024; r++) begin
       for (int b = 0; b < 14; b++) begin
-        band.words.push_back(b * 64 + (r % 64));
-        band.eor.push_back(0);
+        add_boundary(band, b * 64 + (r % 64));
       end
       if (r < last_records) begin
-        band.words.push_back(14 * 64 + 5);
-        band.eor.push_back(0);
+        add_boundary(band, 14 * 64 + 5);
       end
-      band.words.push_back(0);
-      band.eor.push_back(1);
+      add_end_of_row(band);
     end
     return band;
   endfunction
@@ -288,18 +297,15 @@ module memory_system_tb;
     for (int r = 0; r < 17; r++) begin
       for (int b = 0; b < 14; b++) begin
         for (int c = 0; c < 64; c++) begin
-          band.words.push_back(b * 1024 + c);
-          band.eor.push_back(0);
+          add_boundary(band, b * 1024 + c);
         end
       end
       if (r < 2) begin
         for (int c = 0; c < 56; c++) begin
-          band.words.push_back(16000 + c);
-          band.eor.push_back(0);
+          add_boundary(band, 16000 + c);
         end
       end
-      band.words.push_back(0);
-      band.eor.push_back(1);
+      add_end_of_row(band);
     end
     return band;
   endfunction
@@ -327,10 +333,12 @@ module memory_system_tb;
   always_comb begin
     word_valid = 1'b0;
     word_data = '0;
+    word_record = 1'b0;
     word_eor = 1'b0;
     if (feed_band < bands.size() && word_offer) begin
       word_valid = 1'b1;
       word_data = 16'(bands[feed_band].words[feed_word]);
+      word_record = bands[feed_band].record[feed_word] != 0;
       word_eor = bands[feed_band].eor[feed_word] != 0;
     end
   end

@@ -6,12 +6,17 @@ module register_port_tb;
   import rotator_pkg::*;
 
   localparam real SPI_HALF_PERIOD = 25.0;
+  localparam real SELECT_HIGH_TIME = 100.0;
+  localparam real SELECT_RISE_DEFAULT = 2 * SPI_HALF_PERIOD;
+  localparam real BUS_HALF_PERIOD = 5.0;
 
   // Pins and clocks
   logic        clk_core = 1'b0;
   logic        rst_n = 1'b0;
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
+  logic        ib_clk = 1'b0;
+  logic        ob_clk_src = 1'b0;
   logic        spi_sclk = 1'b0;
   logic        spi_cs_n = 1'b1;
   logic        spi_mosi = 1'b0;
@@ -24,12 +29,13 @@ module register_port_tb;
   logic        spi_clock;
   logic        core_chip_reset_n;
   logic        core_logic_reset_n;
-  logic        core_input_reset_n;
-  logic        core_output_reset_n;
+  logic        core_quiet;
+  logic        core_input_clear;
+  logic        core_output_clear;
   logic        input_bus_reset_n;
-  logic        input_port_reset_n;
+  logic        input_port_clear;
   logic        output_bus_reset_n;
-  logic        output_port_reset_n;
+  logic        output_port_clear;
   logic        spi_chip_reset_n;
   logic        spi_frame_reset_n;
   logic        core_reset;
@@ -39,6 +45,7 @@ module register_port_tb;
   // Register access
   logic [6:0]  read_address;
   logic [15:0] read_data;
+  logic        frame_epoch;
   logic        write_request;
   logic [6:0]  write_address;
   logic [15:0] write_data;
@@ -71,6 +78,30 @@ module register_port_tb;
   realtime last_data_edge_time;
   real    core_period;
 
+  // Frame handed to the SPI master
+  logic [7:0]  frame_command;
+  logic [15:0] frame_data;
+  int          frame_edges;
+  real         frame_select_rise;
+  logic [15:0] frame_value;
+  bit          frame_pending = 1'b0;
+
+  // Writes seen by the core, as address and data, and when they landed
+  logic [22:0] landed_writes[$];
+  realtime     landed_times[$];
+
+  // Core reset sequence seen at core clock edges
+  int     quiet_samples = 0;
+  logic   quiet_previous;
+  logic   quiet_before_previous;
+  logic   reset_previous;
+  longint quiet_edges_checked = 0;
+  int     quiet_errors = 0;
+  int     core_resets_seen = 0;
+  int     core_releases_seen = 0;
+  bit     core_side_moving = 1'b0;
+  bit     core_side_moving_previous = 1'b0;
+
   // Run the core clock at the period that the runner gives
   initial begin
     if (!$value$plusargs("core_period_ns=%f", core_period) || core_period <= 0.0) begin
@@ -82,10 +113,20 @@ module register_port_tb;
     end
   end
 
+  // Run both bus clocks, so that the port clears pass their synchronizers
+  initial begin
+    forever #(BUS_HALF_PERIOD) ib_clk = !ib_clk;
+  end
+
+  initial begin
+    #(BUS_HALF_PERIOD / 3);
+    forever #(BUS_HALF_PERIOD) ob_clk_src = !ob_clk_src;
+  end
+
   clock_reset u_clock_reset (
     .core_clock(clk_core),
-    .input_bus_clock_pad(1'b0),
-    .output_bus_clock_pad(1'b0),
+    .input_bus_clock_pad(ib_clk),
+    .output_bus_clock_pad(ob_clk_src),
     .spi_clock_pad(spi_sclk),
     .chip_reset_n(rst_n),
     .spi_select_n(spi_cs_n),
@@ -98,12 +139,13 @@ module register_port_tb;
     .spi_clock(spi_clock),
     .core_chip_reset_n(core_chip_reset_n),
     .core_logic_reset_n(core_logic_reset_n),
-    .core_input_reset_n(core_input_reset_n),
-    .core_output_reset_n(core_output_reset_n),
+    .core_quiet(core_quiet),
+    .core_input_clear(core_input_clear),
+    .core_output_clear(core_output_clear),
     .input_bus_reset_n(input_bus_reset_n),
-    .input_port_reset_n(input_port_reset_n),
+    .input_port_clear(input_port_clear),
     .output_bus_reset_n(output_bus_reset_n),
-    .output_port_reset_n(output_port_reset_n),
+    .output_port_clear(output_port_clear),
     .spi_chip_reset_n(spi_chip_reset_n),
     .spi_frame_reset_n(spi_frame_reset_n)
   );
@@ -112,6 +154,8 @@ module register_port_tb;
     .clock(spi_clock),
     .chip_reset_n(spi_chip_reset_n),
     .frame_reset_n(spi_frame_reset_n),
+    .select_n(spi_cs_n),
+    .frame_epoch(frame_epoch),
     .mosi(spi_mosi),
     .miso(spi_miso),
     .read_address(read_address),
@@ -126,6 +170,7 @@ module register_port_tb;
     .reset_n(core_chip_reset_n),
     .scan_en(scan_en),
     .spi_select_n(spi_cs_n),
+    .frame_epoch(frame_epoch),
     .write_request(write_request),
     .write_address(write_address),
     .write_data(write_data),
@@ -164,6 +209,79 @@ module register_port_tb;
     if (bist_start) bist_starts++;
   end
 
+  // Move the busy and flag inputs at random while asked to
+  // They change between core edges, as the core's flops change them, and
+  // return to 0 when the bench stops.
+  always @(negedge clk_core) begin
+    if (core_side_moving) begin
+      {load_busy, sort_busy, line_busy, bist_busy} = 4'($urandom);
+      {band_overflow, width_error, list_overflow, band_end, band_done, bist_done} = 6'($urandom & $urandom);
+    end else if (core_side_moving_previous) begin
+      {load_busy, sort_busy, line_busy, bist_busy} = '0;
+      {band_overflow, width_error, list_overflow, band_end, band_done, bist_done} = '0;
+    end
+    core_side_moving_previous = core_side_moving;
+  end
+
+  // Log each write as the core takes it
+  // The strobe is sampled half a cycle before the edge that writes the
+  // register, which is the landing time.
+  always @(negedge clk_core) begin
+    if (core_chip_reset_n && u_register_bank.write_strobe) begin
+      landed_writes.push_back({u_register_bank.write_address, u_register_bank.write_data});
+      landed_times.push_back($realtime + core_period / 2);
+    end
+  end
+
+  // Print one core reset failure, and only the first few of them
+  function automatic void quiet_fail(string message);
+    quiet_errors++;
+    errors++;
+    if (quiet_errors <= 10) begin
+      $display("ERROR %t %s", $realtime, message);
+    end
+  endfunction
+
+  // Check core_quiet against the core logic reset at every core edge
+  // core_quiet rises one edge before core_logic_reset_n falls and falls one
+  // edge before it rises, so it is high while the reset is held, except in the
+  // cycle before the release. Both are sampled after each rising edge, and the
+  // history restarts whenever rst_n or test mode sets them otherwise.
+  always @(negedge clk_core) begin
+    if (!core_chip_reset_n || test_mode) begin
+      quiet_samples = 0;
+    end else begin
+      if (quiet_samples >= 2) begin
+        quiet_edges_checked++;
+        if (reset_previous && !core_logic_reset_n) begin
+          core_resets_seen++;
+        end
+        if (!reset_previous && core_logic_reset_n) begin
+          core_releases_seen++;
+        end
+        if (reset_previous && !core_logic_reset_n && !(quiet_previous && !quiet_before_previous)) begin
+          quiet_fail("core_logic_reset_n fell without core_quiet rising one edge before");
+        end
+        if (quiet_previous && !quiet_before_previous && !(reset_previous && !core_logic_reset_n)) begin
+          quiet_fail("core_quiet rose without core_logic_reset_n falling one edge later");
+        end
+        if (!reset_previous && core_logic_reset_n && !(!quiet_previous && quiet_before_previous)) begin
+          quiet_fail("core_logic_reset_n rose without core_quiet falling one edge before");
+        end
+        if (!quiet_previous && quiet_before_previous && !(!reset_previous && core_logic_reset_n)) begin
+          quiet_fail("core_quiet fell without core_logic_reset_n rising one edge later");
+        end
+        if (!reset_previous && !core_logic_reset_n && !quiet_previous) begin
+          quiet_fail("core_quiet low while core_logic_reset_n stayed low");
+        end
+      end
+      quiet_before_previous = quiet_previous;
+      quiet_previous = core_quiet;
+      reset_previous = core_logic_reset_n;
+      quiet_samples++;
+    end
+  end
+
   // Compare a value and count the check
   task automatic expect_equal(input string what, input longint seen, input longint wanted);
     checks++;
@@ -173,18 +291,25 @@ module register_port_tb;
     end
   endtask
 
-  // Run one SPI frame of the given number of rising edges
-  // spi_miso is sampled at every rising edge and checked to be stable
-  // from each falling edge to the next rising edge.
-  task automatic spi_frame(input logic [7:0] command, input logic [15:0] data, input int edges,
-                           output logic [15:0] value);
+  // Run each SPI frame in one process
+  // Tasks are inlined at every call, and with the frame loop inlined at each
+  // call the main sequence grows so long that the compiled model splits it
+  // into functions that lose the state of its forks, and fails to build. The
+  // loop therefore lives here once, and spi_frame only hands it a frame.
+  // spi_miso is sampled at every rising edge and checked to be stable from
+  // each falling edge to the next rising edge.
+  // spi_cs_n rises frame_select_rise ns after the last rising edge and stays
+  // high for SELECT_HIGH_TIME.
+  always begin : spi_master
     logic [24:0] frame_bits;
     logic [25:0] samples;
     logic        falling_value;
-    frame_bits = {command, data, 1'b0};
+    realtime     select_rise_time;
+    wait (frame_pending);
+    frame_bits = {frame_command, frame_data, 1'b0};
     samples = '0;
     spi_cs_n = 1'b0;
-    for (int edge_index = 1; edge_index <= edges; edge_index++) begin
+    for (int edge_index = 1; edge_index <= frame_edges; edge_index++) begin
       spi_mosi = edge_index <= 25 ? frame_bits[25 - edge_index] : 1'b0;
       #(SPI_HALF_PERIOD - 1.0);
       if (edge_index > 1 && spi_miso !== falling_value) begin
@@ -195,36 +320,98 @@ module register_port_tb;
       samples[edge_index] = spi_miso;
       spi_sclk = 1'b1;
       if (edge_index == 24) last_data_edge_time = $realtime;
-      #(SPI_HALF_PERIOD);
+
+      // Raise spi_cs_n while spi_sclk is high after the last edge
+      // A rise of 0 waits #0, so that spi_cs_n changes in the same time step
+      // but after the slave has taken the edge through the clock multiplexer
+      // cell, as the 0 ns minimum of the interface allows. A nonblocking
+      // assignment is committed before that edge in Verilator, which then
+      // drops the write as if spi_cs_n had risen before the edge.
+      if (edge_index == frame_edges && frame_select_rise < SPI_HALF_PERIOD) begin
+        #(frame_select_rise);
+        spi_cs_n = 1'b1;
+        select_rise_time = $realtime;
+        #(SPI_HALF_PERIOD - frame_select_rise);
+      end else begin
+        #(SPI_HALF_PERIOD);
+      end
       spi_sclk = 1'b0;
       falling_value = spi_miso;
     end
-    #(SPI_HALF_PERIOD);
-    spi_cs_n = 1'b1;
+
+    // Raise spi_cs_n after the falling edge
+    if (frame_select_rise >= SPI_HALF_PERIOD) begin
+      #(frame_select_rise - SPI_HALF_PERIOD);
+      spi_cs_n = 1'b1;
+      select_rise_time = $realtime;
+    end
     #1;
     checks++;
     if (spi_miso !== 1'b0) begin
       $display("ERROR %t spi_miso not low after the frame", $realtime);
       errors++;
     end
-    #(100.0 - 1);
+    #(select_rise_time + SELECT_HIGH_TIME - $realtime);
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      value[15 - bit_index] = samples[10 + bit_index];
+      frame_value[15 - bit_index] = samples[10 + bit_index];
     end
     checks++;
-    if (samples[9:1] !== '0 || (edges >= 26 && samples[edges] !== 1'b0)) begin
+    if (samples[9:1] !== '0 || (frame_edges >= 26 && samples[frame_edges] !== 1'b0)) begin
       $display("ERROR %t spi_miso not low outside the read data bits: %b", $realtime, samples);
       errors++;
     end
+    frame_pending = 1'b0;
+  end
+
+  // Run one SPI frame of the given number of rising edges
+  task automatic spi_frame(input logic [7:0] command, input logic [15:0] data, input int edges,
+                           input real select_rise, output logic [15:0] value);
+    frame_command = command;
+    frame_data = data;
+    frame_edges = edges;
+    frame_select_rise = select_rise;
+    frame_pending = 1'b1;
+    wait (!frame_pending);
+    value = frame_value;
   endtask
 
   task automatic spi_write(input logic [6:0] address, input logic [15:0] data);
     logic [15:0] unused;
-    spi_frame({1'b0, address}, data, 24, unused);
+    spi_frame({1'b0, address}, data, 24, SELECT_RISE_DEFAULT, unused);
   endtask
 
   task automatic spi_read(input logic [6:0] address, output logic [15:0] value);
-    spi_frame({1'b1, address}, 16'h0000, 25, value);
+    spi_frame({1'b1, address}, 16'h0000, 25, SELECT_RISE_DEFAULT, value);
+  endtask
+
+  // List the writes that landed from the given entry of the log
+  function automatic string landed_list(input int first);
+    string list;
+    list = "";
+    for (int i = first; i < landed_writes.size(); i++) begin
+      list = {list, $sformatf(" %02h %04h", landed_writes[i][22:16], landed_writes[i][15:0])};
+    end
+    return list.len() == 0 ? " none" : list;
+  endfunction
+
+  // Send one write frame and check that it lands once, whole and in time
+  task automatic check_write_landing(input logic [6:0] address, input logic [15:0] data, input real select_rise);
+    logic [15:0] unused;
+    int          landed_before;
+    string       frame_name;
+    landed_before = landed_writes.size();
+    frame_name = $sformatf("write of %04h to %02h with spi_cs_n rising %0.1f ns after edge 24", data, address,
+                           select_rise);
+    spi_frame({1'b0, address}, data, 24, select_rise, unused);
+    checks++;
+    if (landed_writes.size() != landed_before + 1 || landed_writes[landed_before] !== {address, data}) begin
+      $display("ERROR %t %s: landed%s", $realtime, frame_name, landed_list(landed_before));
+      errors++;
+    end else if (landed_times[landed_before] - last_data_edge_time > 6 * core_period) begin
+      $display("ERROR %t %s: landed %0.1f ns after edge 24", $realtime, frame_name,
+               landed_times[landed_before] - last_data_edge_time);
+      errors++;
+    end
   endtask
 
   task automatic check_read(input logic [6:0] address, input logic [15:0] wanted);
@@ -260,6 +447,13 @@ module register_port_tb;
     int          bands_started;
     longint      strobe_cycle;
     realtime     landing_time;
+    real         select_rises[3];
+    int          abort_edges[3];
+    int          resets_before;
+    int          releases_before;
+
+    select_rises = '{0.0, 0.1, 1.0};
+    abort_edges = '{23, 8, 1};
 
     // First access after reset
     $display("registers: first access after rst_n");
@@ -300,8 +494,11 @@ module register_port_tb;
       spi_write(7'h01, 16'(bits) | 16'hFFF8);
       check_read(7'h01, 16'(bits));
       expect_equal("core logic reset", core_logic_reset_n, !bits[0]);
-      expect_equal("core input reset", core_input_reset_n, !bits[1]);
-      expect_equal("core output reset", core_output_reset_n, !bits[2]);
+      expect_equal("core quiet", core_quiet, bits[0]);
+      expect_equal("core input clear", core_input_clear, bits[1]);
+      expect_equal("input port clear", input_port_clear, bits[1]);
+      expect_equal("core output clear", core_output_clear, bits[2]);
+      expect_equal("output port clear", output_port_clear, bits[2]);
       expect_equal("core chip reset", core_chip_reset_n, 1'b1);
     end
     spi_write(7'h01, 16'h0000);
@@ -326,9 +523,9 @@ module register_port_tb;
 
     // Short frames write nothing and long frames write once
     $display("registers: frame lengths");
-    spi_frame(8'h02, 16'h0077, 23, value);
+    spi_frame(8'h02, 16'h0077, 23, SELECT_RISE_DEFAULT, value);
     check_read(7'h02, 16'h0155);
-    spi_frame(8'h02, 16'h0077, 30, value);
+    spi_frame(8'h02, 16'h0077, 30, SELECT_RISE_DEFAULT, value);
     check_read(7'h02, 16'h0077);
 
     // Write landing time
@@ -346,6 +543,56 @@ module register_port_tb;
       $display("ERROR write landed late");
       errors++;
     end
+
+    // Writes whose spi_cs_n rises together with edge 24 or just after it
+    // Each burst runs back to back with the minimum spi_cs_n high time, and
+    // starts at one of eight phases of clk_core. The unused addresses 0x55 and
+    // 0x2A carry the address bits that ROWS and WIDTH leave at 0.
+    $display("registers: writes with spi_cs_n rising at edge 24");
+    foreach (select_rises[rise_index]) begin
+      int landed_before;
+      landed_before = landed_writes.size();
+      for (int phase = 0; phase < 8; phase++) begin
+        logic [15:0] burst_data[4];
+        burst_data = '{16'hFFFF, 16'h8001, 16'h5AA5 ^ 16'(phase * 257 + rise_index), 16'hA55A ^ 16'(phase * 4097)};
+        @(posedge clk_core);
+        #(phase * core_period / 8);
+        check_write_landing(7'h02, burst_data[0], select_rises[rise_index]);
+        check_write_landing(7'h55, burst_data[1], select_rises[rise_index]);
+        check_write_landing(7'h03, burst_data[2], select_rises[rise_index]);
+        check_write_landing(7'h2A, burst_data[3], select_rises[rise_index]);
+        check_write_landing(7'h02, burst_data[3], select_rises[rise_index]);
+        check_read(7'h02, burst_data[3] & 16'h07FF);
+        check_read(7'h03, burst_data[2] & 16'h7FFF);
+      end
+      expect_equal($sformatf("writes landed with spi_cs_n rising %0.1f ns after edge 24", select_rises[rise_index]),
+                   landed_writes.size(), landed_before + 40);
+      $display("registers: %0d writes landed whole with spi_cs_n rising %0.1f ns after edge 24",
+               landed_writes.size() - landed_before, select_rises[rise_index]);
+    end
+
+    // Aborted frames write nothing, and the next frames work
+    // Each frame is cut after its 23rd, 8th or first edge, with spi_cs_n rising
+    // together with that edge or after it. Only the next full write may land.
+    $display("registers: aborted write frames");
+    foreach (abort_edges[abort_index]) begin
+      foreach (select_rises[rise_index]) begin
+        int          landed_before;
+        logic [15:0] next_data;
+        next_data = 16'(abort_edges[abort_index] * 64 + rise_index + 1);
+        landed_before = landed_writes.size();
+        spi_frame(8'h02, 16'h03FF, abort_edges[abort_index], select_rises[rise_index], value);
+        spi_write(7'h02, next_data);
+        check_read(7'h02, next_data);
+        checks++;
+        if (landed_writes.size() != landed_before + 1 || landed_writes[landed_before] !== {7'h02, next_data}) begin
+          $display("ERROR %t frame aborted after %0d edges with spi_cs_n rising %0.1f ns after: landed%s, expected 02 %04h",
+                   $realtime, abort_edges[abort_index], select_rises[rise_index], landed_list(landed_before), next_data);
+          errors++;
+        end
+      end
+    end
+    $display("registers: %0d aborted frames checked", $size(abort_edges) * $size(select_rises));
 
     // Status snapshot
     $display("registers: status snapshot at spi_cs_n fall");
@@ -611,22 +858,52 @@ module register_port_tb;
       check_read(7'h00, 16'h5254);
     end
 
+    // Core reset while the core side moves
+    // The bench drives the register bank's busy and flag inputs itself, so it
+    // checks the order of core_quiet and core_logic_reset_n, which the monitor
+    // above does at every edge, and that the flags survive the reset.
+    $display("registers: CORE_RESET with busy and flag inputs moving");
+    resets_before = core_resets_seen;
+    releases_before = core_releases_seen;
+    core_side_moving = 1'b1;
+    spi_write(7'h01, 16'h0001);
+    spi_write(7'h01, 16'h0000);
+    core_side_moving = 1'b0;
+    @(negedge clk_core);
+    #1;
+    expect_equal("core resets seen", core_resets_seen, resets_before + 1);
+    expect_equal("core reset releases seen", core_releases_seen, releases_before + 1);
+    check_read(7'h06, 16'h0037);
+    spi_write(7'h06, 16'h003F);
+    check_read(7'h06, 16'h0000);
+    check_read(7'h05, 16'h0000);
+    $display("registers: core_quiet checked at %0d core edges over %0d core resets", quiet_edges_checked,
+             core_resets_seen);
+
     // Test mode holds the soft resets off
+    // The port clears are taken on clock edges, so they leave after a few
+    // cycles of clk_core, which test mode puts on every domain.
     $display("registers: test mode");
     spi_write(7'h01, 16'h0007);
-    expect_equal("input port reset", input_port_reset_n, 1'b0);
+    expect_equal("core quiet", core_quiet, 1'b1);
+    expect_equal("input port clear", input_port_clear, 1'b1);
+    expect_equal("output port clear", output_port_clear, 1'b1);
     test_mode = 1'b1;
     #1;
     expect_equal("core logic reset in test mode", core_logic_reset_n, 1'b1);
-    expect_equal("core input reset in test mode", core_input_reset_n, 1'b1);
-    expect_equal("core output reset in test mode", core_output_reset_n, 1'b1);
-    expect_equal("input port reset in test mode", input_port_reset_n, 1'b1);
-    expect_equal("output port reset in test mode", output_port_reset_n, 1'b1);
+    expect_equal("core quiet in test mode", core_quiet, 1'b0);
+    expect_equal("core input clear in test mode", core_input_clear, 1'b0);
     expect_equal("SPI frame reset in test mode", spi_frame_reset_n, 1'b1);
+    repeat (6) @(posedge clk_core);
+    #1;
+    expect_equal("core output clear in test mode", core_output_clear, 1'b0);
+    expect_equal("input port clear in test mode", input_port_clear, 1'b0);
+    expect_equal("output port clear in test mode", output_port_clear, 1'b0);
     rst_n = 1'b0;
     #1;
     expect_equal("core logic reset follows rst_n", core_logic_reset_n, 1'b0);
-    expect_equal("input port reset follows rst_n", input_port_reset_n, 1'b0);
+    expect_equal("input bus reset follows rst_n", input_bus_reset_n, 1'b0);
+    expect_equal("output bus reset follows rst_n", output_bus_reset_n, 1'b0);
     expect_equal("SPI frame reset follows rst_n", spi_frame_reset_n, 1'b0);
     rst_n = 1'b1;
     test_mode = 1'b0;

@@ -247,7 +247,7 @@ You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Y
 | `make signoff` | Builds the GDS, runs `signoff run signoff/rotator.toml --record` and `signoff run signoff/rotator_100mhz.toml --record` one after the other, each followed by the current density check of its own sign-off results, and then every own check below with its failing case; fails unless both verdicts are SIGNOFF PASS and every check passes |
 | `make revision-route` | Routes the nets of a metal revision that a change script has written into `REVISION_DIR`, with every other wire held, and writes the revision's final database (the Band rotator integration notes, section Metal revisions) |
 | `make compare-gds` | Compares a metal revision's GDS (`CHANGED_GDS`) with its base's (`REFERENCE_GDS`) on every layer but those it changes (`CHANGED_LAYERS`), fill included |
-| `make unit-bench` | Builds and runs the six unit testbenches in `tb/unit/`, the bus ports and register port benches once at the core period of each grade |
+| `make unit-bench` | Builds and runs the seven unit testbenches in `tb/unit/`, the bus ports and register port benches once at the core period of each grade |
 | `make power-groups` | Sums sign-off's instance powers by cell group, clock tree role, flop unit and register group (`SIGNOFF_DIR=...` reads another sign-off run) |
 | `make enable-duty` | Runs the testbench's workload with counters bound into every clock gate, once at the core period of each grade, and prints, for each group of gates, the share of cycles in which their enable is true; `make enable-duty-fails` shows it failing on a test that the bench does not have and on a gate that belongs to no group |
 | `make ci` | What CI runs: the check of the 100 MHz design description, the bench, mutants and coverage of both configurations, the unit benches, the enable duty tables, placement and stitching, the spare stage's failing case, early sign-off of both configurations, and the floorplan and scan checks, each check with its failing cases |
@@ -274,7 +274,7 @@ from `tests/cases/`.
 | Scan chains: count, ports, balance within 5%, ends, no flop of a skew group at either end of a chain, every flop on one chain | `make check-scan` | `make check-scan-fails` (an unbalanced chain, a chain ending on a synchronizer, a chain ending on a capture register) |
 | Scan shift through every chain of the final netlist | `make scan-sim` | the same target, on a broken chain and on a clock gate tied closed in shift |
 | No control output unknown after reset, four-state Icarus simulation of the final netlist | `make four-state-sim` | `make four-state-sim-fails` (an undriven `ob_valid` flop) |
-| Unit testbenches in `tb/unit/`, with a check bound into each that every clock gate passes an edge exactly when its enable or `scan_en` was high, that every capture register is clocked exactly in the cycle after a read at its macro's pins, and that gated registers equal copies written without gates | `make unit-bench` | `make unit-bench-fails` (a register bank whose `IRQ_ENABLE` resets to 0x0007, a gate cell whose test enable is tied low, an edge buffer capture gate that ignores BIST reads, a free list whose stack pushes write no link, and sign-off's surviving mutants 26, 28 and 29) |
+| Unit testbenches in `tb/unit/`, with a check bound into each that every clock gate passes an edge exactly when its enable or `scan_en` was high, that every capture register is clocked exactly in the cycle after a read at its macro's pins, and that gated registers equal copies written without gates | `make unit-bench` | `make unit-bench-fails` (a register bank whose `IRQ_ENABLE` resets to 0x0007, a gate cell whose test enable is tied low, an edge buffer capture gate that ignores BIST reads, a free list whose stack pushes write no link, sign-off's surviving mutants 26, 28 and 29, two wrong registered compares of the sweep, an input port that writes every end of row as an entry of its own, ten faults of the port resets and of the held boundary word, two SPI slaves that lose or invent a write, and a `core_quiet` that moves with the core reset) |
 | Signal wires on Metal1 to Metal5 only, and pins above Metal5 only on bond pads; the specification's limits leave the signal layers to this check, since every signal port is a bond pad on TopMetal2 | `make check-routing-layers` | `make check-routing-layers-fails` (signal wires moved to TopMetal1) |
 | DC current density of the supply grid, vias, pins and pad feed points against the technology LEF, on each supply network written with the IR check's settings and solved again with one join per cell supply terminal | `make check-current-density` | `make check-current-density-fails` (one Metal5 segment at 1 A, one cell drawing 20 mA) |
 | Final netlist read back by Yosys before sign-off, since a name that begins with a digit stops every netlist reader | `make check-netlist` | `make check-netlist-fails` (a wire renamed to begin with a digit) |
@@ -291,8 +291,12 @@ The benches in `tb/unit/` test single units. `make unit-bench` builds each
 with Verilator on the kit's cell and SRAM models, runs it once and fails when
 any bench fails. The bus ports and register port benches have a core clock,
 so each runs twice, at the core period that `design.json` and
-`design_100mhz.json` give. All eight runs pass, and the target takes about two
+`design_100mhz.json` give. All nine runs pass, and the target takes about three
 and a half minutes from a clean folder with four build threads, so CI runs it.
+The load rate bench loads a band of 1,024 rows by 192 columns, whose every
+column holds 64 records, through the input port, the record builder and the
+bucket pass at 85 MHz, and fails below 950 records per 1,000 core cycles. It
+measures 999, and 924 when every end of row takes an entry of its own.
 Sign-off does not run them. The free list bench checks, at the end of every band, that
 all 1,024 blocks of the sorted half are back in the free list, each once, with
 sort starts, loads and core resets in the cycles around the end.
