@@ -91,9 +91,22 @@ puts "delay cells at hold endpoints: $delayed of [dict size $hold_pins]"
 # run eco-5 an sg13g2_buf_1 on a net of 0.197 pF routed cost 0.97 ns, and all
 # 315 slow-corner setup misses ran through it, so the design repair uses
 # neither.
+set diodes [set_aside_diodes]
+
+# Read the extracted wires again
+# The diodes leave their nets' parasitics stale, and in a round that has put no
+# delay cell in before it the design repair then stops on them with EST-0104
+# (run mend-1, second round). The SPEF names the diodes' pins, and the reader
+# warns about each.
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/${input}_$corner.spef
+}
+
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd*}]
-repair_design_without_diodes -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 unset_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd*}]
+restore_diodes $diodes
 repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 report_run_time "repair" $start
