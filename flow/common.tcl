@@ -30,12 +30,12 @@ proc report_run_time {stage start} {
   puts [format "%s run time: %.1f s" $stage [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
 
-# Set the antenna diodes aside for the design repair
+# Repair slew, capacitance and fanout with the antenna diodes set aside
 # The design repair counts an antenna diode as a load, though sign-off does
 # not, so it split nets of eight gates and a diode as over the fanout limit
 # (16 and 2 buffers in the ECO rounds of run release-1). The diodes leave
 # their nets for the repair and return to the same nets after it.
-proc set_aside_diodes {} {
+proc repair_design_without_diodes {args} {
   set block [ord::get_db_block]
   set diodes {}
   foreach inst [$block getInsts] {
@@ -50,12 +50,9 @@ proc set_aside_diodes {} {
     }
   }
   puts "antenna diodes set aside for the design repair: [llength $diodes]"
-  return $diodes
-}
 
-# Return the antenna diodes to their nets
-proc restore_diodes {diodes} {
-  set block [ord::get_db_block]
+  repair_design {*}$args
+
   foreach entry $diodes {
     lassign $entry iterm name
     set net [$block findNet $name]

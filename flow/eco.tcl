@@ -4,6 +4,42 @@ source [file dirname [info script]]/common.tcl
 set start [clock milliseconds]
 set ::clock_tree_built 1
 
+# Set the antenna diodes aside for the design repair
+# The design repair counts an antenna diode as a load, though sign-off does
+# not, so it split nets of eight gates and a diode as over the fanout limit
+# (16 and 2 buffers in the ECO rounds of run release-1). The diodes leave
+# their nets for the repair and return to the same nets after it.
+proc set_aside_diodes {} {
+  set block [ord::get_db_block]
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+      continue
+    }
+    set iterm [$inst findITerm A]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend diodes [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+  puts "antenna diodes set aside for the design repair: [llength $diodes]"
+  return $diodes
+}
+
+# Return the antenna diodes to their nets
+proc restore_diodes {diodes} {
+  set block [ord::get_db_block]
+  foreach entry $diodes {
+    lassign $entry iterm name
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "net $name of antenna diode [[$iterm getInst] getName] is gone after the design repair"
+    }
+    $iterm connect $net
+  }
+}
+
 # Read the routed database of the round before
 # The first round repairs the detailed route, the second round the first
 # round's result on its own extracted wires.
