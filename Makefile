@@ -397,6 +397,9 @@ scan-sim: $(FINAL_STAGE)
 # cells that it changed. A third round judges the second round's own wires,
 # which in run grade-5 left a macro input 0.004 ns short of hold at the fast
 # corner on the final database. A round that finds nothing keeps every wire.
+# The clock edge stage then gives registers with slow clock edges on the
+# extracted wires buffers beside them, and a fourth round repairs the timing
+# that this moves.
 .PHONY: eco final gds
 eco: route
 	@$(STAGE) $(STAMPS)/extract $(BUILD_DIR)/8_route_slow.spef $(LOGS)/8_extract.log \
@@ -417,11 +420,24 @@ eco: route
 	@$(STAGE) $(STAMPS)/eco_3 $(BUILD_DIR)/9_eco_3.odb $(LOGS)/9_eco_3.log \
 	  "$(STAMPS)/extract_eco_2 flow/eco.tcl $(COMMON)" \
 	  env ECO_INPUT=9_eco_2 ECO_OUTPUT=9_eco_3 $(OPENROAD_ROUTE) flow/eco.tcl
+	@$(STAGE) $(STAMPS)/extract_eco_3 $(BUILD_DIR)/9_eco_3_slow.spef $(LOGS)/9_extract_3.log \
+	  "$(STAMPS)/eco_3 flow/extract.tcl scripts/scale_spef.py $(COMMON)" \
+	  env EXTRACT_STAGE=9_eco_3 $(OPENROAD_ROUTE) flow/extract.tcl
+	@$(STAGE) $(STAMPS)/clock_edges $(BUILD_DIR)/9_clock.odb $(LOGS)/9_clock.log \
+	  "$(STAMPS)/extract_eco_3 flow/clock_edges.tcl $(COMMON)" \
+	  env CLOCK_INPUT=9_eco_3 CLOCK_OUTPUT=9_clock $(OPENROAD_ROUTE) flow/clock_edges.tcl
+	@grep -E "^(slow clock edge|registers with slow clock edges)" $(LOGS)/9_clock.log
+	@$(STAGE) $(STAMPS)/extract_clock $(BUILD_DIR)/9_clock_slow.spef $(LOGS)/9_extract_clock.log \
+	  "$(STAMPS)/clock_edges flow/extract.tcl scripts/scale_spef.py $(COMMON)" \
+	  env EXTRACT_STAGE=9_clock $(OPENROAD_ROUTE) flow/extract.tcl
+	@$(STAGE) $(STAMPS)/eco_4 $(BUILD_DIR)/9_eco_4.odb $(LOGS)/9_eco_4.log \
+	  "$(STAMPS)/extract_clock flow/eco.tcl $(COMMON)" \
+	  env ECO_INPUT=9_clock ECO_OUTPUT=9_eco_4 $(OPENROAD_ROUTE) flow/eco.tcl
 
 # Final database, netlist and extracted wires, and their timing
 final: eco
 	@$(STAGE) $(STAMPS)/final $(BUILD_DIR)/final.odb $(LOGS)/final.log \
-	  "$(STAMPS)/eco_3 flow/final.tcl scripts/scale_spef.py $(COMMON)" $(OPENROAD_ROUTE) flow/final.tcl
+	  "$(STAMPS)/eco_4 flow/final.tcl scripts/scale_spef.py $(COMMON)" $(OPENROAD_ROUTE) flow/final.tcl
 	@$(MAKE) --no-print-directory stage-report STAGE_NAME=final
 
 # Layout with seal ring and fill

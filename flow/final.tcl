@@ -3,7 +3,7 @@
 source [file dirname [info script]]/common.tcl
 set start [clock milliseconds]
 set ::clock_tree_built 1
-load_stage $build_dir/9_eco_3.odb
+load_stage $build_dir/9_eco_4.odb
 set_propagated_clock [all_clocks]
 
 # Refill the rows, widest fill cells first

@@ -234,7 +234,7 @@ You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Y
 | `make tree-probe` | Builds the clock trees alone on the stitched database with the settings of `flow/config.mk`, which may be given on the command line, and prints the core registers' clock arrivals, the hold misses before repair and the clock tree power at 85 MHz (`TREE_PROBE=name` names the database of one of several probes) |
 | `make timing-classes` | Times a stage's database (`CLASS_STAGE`, default `final`) with the core clock at `CLASS_PERIOD` (default 10.0 ns) in every mode and corner, classes every failing endpoint by its launch and capture units, and writes the worst path of each class |
 | `make clock-power` | Estimates the power of the clock trees and register clock pins at the typical corner from the clock tree stage's database, in about 15 seconds |
-| `make eco` | Extracts the routed wires at sign-off's corners, repairs timing on them and routes only the changed nets, then does so twice more, each time on the previous round's extracted wires |
+| `make eco` | Extracts the routed wires at sign-off's corners, repairs timing on them and routes only the changed nets, then does so twice more, each time on the previous round's extracted wires, gives registers whose clock edges are slow on the extracted wires a buffer beside them, and repairs once more |
 | `make final` | Writes the final database, netlist, DEF and SPEF, and times each mode and corner |
 | `make gds` | Streams the GDS and adds the seal ring, the kit's fill and the own Activ, GatPoly and metal fill |
 | `make layout-picture` | Draws the final GDS into `build/rotator/final.png` |
