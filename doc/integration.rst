@@ -231,7 +231,9 @@ Clocks and reset
 The four input clocks are asynchronous to one another, and no phase relation
 between them is needed. Keep ``clk_core``, ``ib_clk`` and ``ob_clk_src`` running
 while ``rst_n`` is released, because each domain's reset is released through a
-synchronizer on its own clock. ``rst_n`` (west) must be low for at least 100 ns.
+synchronizer on its own clock. The port resets in ``CONTROL`` also act on the
+bus clocks, so keep ``ib_clk`` and ``ob_clk_src`` running while one is asserted.
+``rst_n`` (west) must be low for at least 100 ns.
 When each port accepts its first transfer after ``rst_n`` is given in the Band
 rotator interface, section Resets.
 

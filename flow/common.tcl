@@ -29,36 +29,3 @@ proc load_stage {database {constraints ""}} {
 proc report_run_time {stage start} {
   puts [format "%s run time: %.1f s" $stage [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
-
-# Repair slew, capacitance and fanout with the antenna diodes set aside
-# The design repair counts an antenna diode as a load, though sign-off does
-# not, so it split nets of eight gates and a diode as over the fanout limit
-# (16 and 2 buffers in the ECO rounds of run release-1). The diodes leave
-# their nets for the repair and return to the same nets after it.
-proc repair_design_without_diodes {args} {
-  set block [ord::get_db_block]
-  set diodes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
-      continue
-    }
-    set iterm [$inst findITerm A]
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      lappend diodes [list $iterm [$net getName]]
-      $iterm disconnect
-    }
-  }
-  puts "antenna diodes set aside for the design repair: [llength $diodes]"
-
-  repair_design {*}$args
-
-  foreach entry $diodes {
-    lassign $entry iterm name
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "net $name of antenna diode [[$iterm getInst] getName] is gone after the design repair"
-    }
-    $iterm connect $net
-  }
-}

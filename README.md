@@ -4,37 +4,62 @@ The band rotator is a stand-alone chip that turns a rasterized band of up to 1,0
 
 ![Final layout](runs/layout.png)
 
-The picture shows the final GDS of release 1.1 (run release-6, Metal3 to
-TopMetal2 and the seal ring, without fill): the eight edge-buffer macros in the
+The picture shows the final GDS of run mend-1 (Metal3 to TopMetal2 and the
+seal ring, without fill): the eight edge-buffer macros in the
 four corners, the bucket tables and block links in the middle column, and the
 logic between them.
 
 ## Status
 
-Release 2.0 is a speed grade of release 1.2: the same die, outline, pads,
-macros, function and register map, with the core clock raised from 85 to
-100 MHz (10.0 ns). One database is to be signed off twice, with
-`signoff/rotator.toml` at 85 MHz and with `signoff/rotator_100mhz.toml` at
-100 MHz. It is not yet built by a release run and not signed off, and the
-`v1.2` tag remains the signed-off release. The Band rotator specification,
-section Speed grade, derives the grade from release 1.2's timing at 10.0 ns
-(run speed-1, 2,276 failing endpoints at global route, worst −1.422 ns in the
-active list's update loop). The grade's flow builds a faster clock tree
-(run tree-1) and registers the active list's compares one cycle ahead, with
-no cycle of latency, and does the same for the parity fill's word compares.
-Run grade-5 built the grade to its final database. Setup at the slow corner
-is +0.360 ns at global route and +0.456 ns on the final database, and
-sign-off's layout and timing checks on that database give 46.01 mW at 85 MHz
-against 48 mW and 50.81 mW at 100 MHz against 53.9 mW. The same checks fail
-on three items, in both configurations: nine clock tree roots with 16 loads
-against Liberty's 8, two clock pins with a 246 ps edge against 150 ps, and
-one macro input 0.004 ns short of hold at the fast corner. The clock tree
-stage now splits such nets and groups far registers, and a third ECO round
-judges the second round's own wires. On run grade-5's databases the third
-round cleared the hold miss, and sign-off's slack class then passed in both
-configurations, but the clock tree fixes have not yet been routed. Runs
-grade-1 to grade-4 show each earlier fix's part. The third reading of the plan, in the
-Band rotator design review, section Speed grade, lists what is still open.
+The design in this tree repairs four faults that release 1.2 shows at its
+pins. Run mend-1 laid it out anew from an empty build folder, and sign-off
+with `signoff/rotator.toml` at 85 MHz gave the following on its final
+database (record runs/mend-1.rst):
+
+```
+SIGNOFF PASS rotator: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+```
+
+The input and output port resets now act on clock edges in every clock domain.
+Each reaches its bus domain through a two-flop synchronizer, the port empties
+its FIFO by reading it, and the credit count at each end of a link stays equal
+through any number of resets. The core reset is requested by a flop, and the
+core's outputs to the ports and the register bank are held from one edge
+before the core logic is cleared. Sign-off's crossing check, whose entry for
+the soft resets now names the synchronizers, fails on release 1.2's netlist
+and passes on this one. A port reset now needs 600 ns, which two SPI frames
+always give.
+
+The SPI slave samples `spi_cs_n` on each edge of `spi_sclk`, as it samples
+`spi_mosi`, so a write frame whose `spi_cs_n` rises together with edge 24 is a
+hold check of `spi_cs_n` in sign-off's timing, and lands whole.
+
+An end of row that follows a boundary now shares the boundary's entry in the
+input FIFO, so the load takes one core cycle for both. A band of 1,024 rows by
+192 columns with 64 records in every column loads at 999 records per 1,000 core
+cycles in the load rate unit bench, against 924 with release 1.2's input port.
+
+This design is not a release and has no tag. `v1.2` remains the signed-off
+release, and it has the four faults.
+
+The output bus meets its window only with a board source on `ob_clk_src` whose
+high time is 5.0 ± 0.2 ns (a duty cycle of 48 to 52%) and whose edges take 0.9
+to 1.1 ns, conditions that the requirements do not give. The chip forwards
+`ob_clk_src` inverted, so the receiving edge of `ob_clk` follows the source's
+falling edge and moves with its high time. With such a source, run mend-1
+gives 0.999 ns of setup and 0.116 ns of hold at the slow corner. A source of
+45 to 55% takes another 0.3 ns from setup or hold, which leaves hold at the
+slow corner at about −0.18 ns, a miss. The target is therefore open until the
+customer accepts the condition (Band rotator design review, finding O3).
+
+The flow builds the database with the constraints of the 100 MHz speed grade
+of release 2.0, whose derivation the Band rotator specification gives in
+section Speed grade. Run mend-1's final database meets 10.0 ns in the flow's
+own timing, with +0.471 ns of setup at the slow corner and +0.052 ns of hold
+at the fast corner, but `signoff/rotator_100mhz.toml` was not run on it. At
+100 MHz the locked testbench's test `bist` fails on this RTL, as
+`signoff/pending` describes, so coverage and mutants cannot run there either.
+Release 2.0 is not built.
 
 Release 1.2 is commit bc2792e, tagged `v1.2`, signed off in run release-7.
 It is release 1.1 with metal revision 1, which adds the read-only `REVISION`
@@ -62,9 +87,10 @@ the five masks that it changes and how a later revision raises `REVISION`
 again. Run rev1-1 had built and signed off the same revision on run
 release-6's database (runs/rev1-1.rst), and run release-7 wrote the same
 final database of the revision byte for byte. The revision's change scripts, patches and configuration edit release
-1.1's database by instance and net name, so they stay in tag `v1.2`, and
-the tree keeps their general parts, the held-wire routing, the GDS
-comparison and the spare list.
+1.1's database by instance and net name, so they run only at commit bc2792e
+(tag `v1.2`). The tree keeps them in `eco/revision1/`, outside the build and
+CI, and uses their general parts, the held-wire routing, the GDS comparison
+and the spare list.
 
 Release 1.1 is commit 9991d70, tagged `v1.1`, signed off in run release-6:
 `make signoff` from a clean checkout with an empty build folder, without a
@@ -110,38 +136,35 @@ The die outline, from the south pad row and 53% starting utilization, is
 
 ## Targets and results
 
-Figures are release 1.2's and come from run release-7 (commit bc2792e, every
-stage from a clean checkout), from run synth-2 for the synthesized size, from
-route-5 for the starting utilization and from bench-5 for the testbench, whose
-figures sign-off's bench class gave again in release-7. The output bus at the
-typical corner comes from the timing reports of `make revision-views` on run
-release-7's build folder. Release 1.1's figures are the same but where the table below them
-says otherwise.
+Figures are those of the design in this tree and come from run mend-1, whose
+`make signoff` judged its final database with `signoff/rotator.toml` at
+85 MHz, and from the unit benches for the load rate. Release 1.2's figures are
+in the tables after this one, and in run release-7.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at the slow corner, 5% OCV, every mode, register and macro paths | slack at least 0 | 0.745 ns | release-7 |
-| Hold at register and macro inputs, slow, typical and fast corners | slack at least 0 | 0.034 ns, at the fast corner | release-7 |
-| Output bus against `ob_clk` at 10 pF | output delay 5.0 ns, hold 1.0 ns | setup 1.000 ns and hold 0.081 ns slow, 0.678 and 0.967 ns typical, 0.493 and 1.504 ns fast | release-7 |
-| Slew, capacitance and fanout | Liberty and SDC limits | pass | release-7 |
-| Clock slew | 150 ps | 113.5 ps at the typical corner, pass at every corner | release-7 |
-| Port registers against their domain's mean clock arrival | 0.5 ns for the buses, 1.5 ns for SPI, 1.2 ns in shift | at most 0.162, 0.024 and 0.446 ns | release-7 |
-| Record throughput, dense band | `records_per_kcycle` at least 950 | 953 | bench-5, `+test=workload`, and release-7 |
-| Output bus use, sparse band | `out_busy_pct` at least 95 | 100 | bench-5, `+test=workload`, and release-7 |
-| Memory BIST of all 12 macros | `bist_cycles` at most 30,000 | 20,495 | bench-5, `+test=workload`, and release-7 |
-| Bench runs, mutants, coverage | all pass; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | all pass; 27 of 30 and 19 of 20 mutants caught; 99.9% of lines, 97.8% of branches | release-7 |
-| Gate-level simulation, equivalence, crossings, structure | pass | pass | release-7 |
-| Synthesized size | at most 96,000 cells, 1.5 times the specification's 64,000 | 48,247 with the 4,670 synthesis buffers counted apart; sign-off counts 48,225 without buffers and ties, 52,976 with them, from the synthesis of release 1.2's RTL | synth-2; size check passes in release-7 |
-| Starting utilization | 53% | 52.9% | route-5 |
-| Power on the workload, typical corner | at most 48 mW | 45.31 mW, with 1.116 mm² of cells | release-7 |
-| Scan | 8 chains, lengths within 5% | 992 and 993 flops, 0.1% apart; shift simulation passes on the final netlist | release-7 |
-| Routing on Metal1 to Metal5 | no router or antenna violation | 0 and 0 | release-7 |
-| DRC with density rules, seal ring and fill | clean, no waiver | clean with the kit's main and density rules, and with the extra rules in a run of their own on release 1.1's GDS | release-7, drc-extra-2 |
-| LVS | clean | pass, 26 of 26 items | release-7 |
-| Supply connection of every cell | every supply pin on its net | pass | release-7 |
-| Static IR drop | 3% of the supply on each rail | 0.25% on VDD, 0.29% on VSS | release-7 |
-| DC current density, grid and pad connections | technology LEF limits | Metal1 at 0.15 of the limit at cell pins and 0.10 on rails; every other layer, via and feed point at most 0.07 of its limit | release-7 |
-| Die outline and pad order | release 1.0's | 4,790.40 by 3,054.24 µm, pad list checked against the specification's pad order | release-7 |
+| Setup at the slow corner, 5% OCV, every mode, register and macro paths | slack at least 0 | 2.182 ns | mend-1 |
+| Hold at register and macro inputs, slow, typical and fast corners | slack at least 0 | 0.052 ns, at the fast corner | mend-1 |
+| Output bus against `ob_clk` at 10 pF | output delay 5.0 ns, hold 1.0 ns | Met only with a board source of 48 to 52% duty and 0.9 to 1.1 ns edges, which the requirements do not give. Setup 0.999 ns and hold 0.116 ns slow, 0.668 and 0.993 ns typical, 0.479 and 1.516 ns fast. With a source of 45 to 55%, about −0.18 ns of hold at the slow corner. Open | mend-1 |
+| Slew, capacitance and fanout | Liberty and SDC limits | pass | mend-1 |
+| Clock slew | 150 ps | 94.1 ps at the typical corner, pass at every corner | mend-1 |
+| Port registers against their domain's mean clock arrival | 0.5 ns for the buses, 1.5 ns for SPI, 1.2 ns in shift | at most 0.294, 0.044 and 0.335 ns | mend-1 |
+| Record throughput, dense band | `records_per_kcycle` at least 950 | 953 in the testbench's band of 64 rows; 999 in the load rate bench's band of 1,024 rows | mend-1, `make unit-bench` |
+| Output bus use, sparse band | `out_busy_pct` at least 95 | 100 | mend-1 |
+| Memory BIST of all 12 macros | `bist_cycles` at most 30,000 | 20,495 | mend-1 |
+| Bench runs, mutants, coverage | all pass; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | all pass; 27 of 30 and 19 of 20 mutants caught; 99.9% of lines, 97.5% of branches | mend-1 |
+| Gate-level simulation, equivalence, crossings, structure | pass | pass | mend-1 |
+| Synthesized size | at most 96,000 cells, 1.5 times the specification's 64,000 | sign-off counts 47,122 without buffers and ties, 51,653 with them | mend-1 |
+| Starting utilization | 53% | 53.1% | mend-1 |
+| Power on the workload, typical corner | at most 48 mW | 46.71 mW, with 1.128 mm² of cells | mend-1 |
+| Scan | 8 chains, lengths within 5% | 1,011 and 1,012 flops, 0.1% apart; shift simulation passes on the final netlist | mend-1 |
+| Routing on Metal1 to Metal5 | no router or antenna violation | 0 and 0 | mend-1 |
+| DRC with density rules, seal ring and fill | clean, no waiver | clean with the kit's main and density rules; the extra rules were not run on this GDS | mend-1 |
+| LVS | clean | pass, 26 of 26 items | mend-1 |
+| Supply connection of every cell | every supply pin on its net | pass | mend-1 |
+| Static IR drop | 3% of the supply on each rail | 0.28% on VDD, 0.29% on VSS | mend-1 |
+| DC current density, grid and pad connections | technology LEF limits | pass on both rails | mend-1 |
+| Die outline and pad order | release 1.0's | 4,790.40 by 3,054.24 µm, pad list checked against the specification's pad order | mend-1 |
 
 ### Release 1.1 and 1.2
 
@@ -255,10 +278,10 @@ You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Y
 Every stage keeps its database in `build/rotator/` and runs again only when the
 contents of its inputs change. The stages after placement run on eight threads,
 a count fixed so that runs repeat. From a clean folder, `make gds` takes about
-two hours, most of it in the detailed route, the two ECO rounds and the two
-fills, and `make signoff` another 45 minutes of sign-off and 8 minutes of
-own checks (run release-6, 2 hours 53 minutes in all). With metal revision 1 it
-takes about 4 hours 36 minutes (run release-7).
+two and a quarter hours, most of it in the detailed route, the four ECO rounds
+with the clock edge stage, and the two fills, and `make signoff` with
+`SIGNOFF_NAMES=rotator` another 53 minutes of sign-off and own checks (run
+mend-1). With both configurations it runs sign-off twice.
 
 ### Own checks
 
@@ -305,7 +328,7 @@ The `signoff` command is a tool this project needs. It is installed on the build
 
 Release 2.0 is one database signed off at two core clocks. `signoff/rotator.toml` judges it at 85 MHz against the locked `signoff/rotator.limits.toml`, and `signoff/rotator_100mhz.toml` judges it at 100 MHz against the locked `signoff/rotator_100mhz.limits.toml`, with `design_100mhz.json`, the design description whose core clock runs at 10.0 ns. Both include `signoff/rotator.common.toml` for the corners, macros, crossings and scan, which names no limits and no modes, because the first clock entry that matches a mode binds. Each configuration gives its `func` and `bist` modes the core period and setup uncertainty of its grade as the variables `CORE_PERIOD` and `CORE_SETUP_UNCERTAINTY`, which the constraints read, and the flow builds the database with the 100 MHz values from `flow/config.mk`.
 
-The design counts as signed off only when a full `signoff run signoff/rotator.toml` on the routed design, and for release 2.0 also `signoff run signoff/rotator_100mhz.toml` on the same database, ends with SIGNOFF PASS. Release 1.2's metal revision and its configuration `signoff/rotator_rev1.toml` are in tag `v1.2`. Any other verdict, and every item in `signoff/pending`, is an open miss.
+The design counts as signed off only when a full `signoff run signoff/rotator.toml` on the routed design, and for release 2.0 also `signoff run signoff/rotator_100mhz.toml` on the same database, ends with SIGNOFF PASS. Release 1.2's metal revision and its configuration run at commit bc2792e, and their copies are in `eco/revision1/`. Any other verdict, and every item in `signoff/pending`, is an open miss.
 
 ## Documents
 
