@@ -223,9 +223,11 @@ status means that the covering flow run or report has not been recorded here.
        the core, a frame whose ``spi_cs_n`` rises 0 to 20 ns after the last
        edge, as its input delay allows, loses the write before the core has
        taken it.
-     - No change. Only the frame logic is reset by ``spi_cs_n``, and the write
-       request, address and data by ``rst_n`` alone. The interface states the
-       gap that the chip needs between frames.
+     - The write request, address and data are reset by ``rst_n`` alone, and
+       ``spi_cs_n`` clears nothing that the hand-off samples, since the slave
+       samples it on ``spi_sclk`` (Band rotator specification, section
+       Resets). The interface states the gap that the chip needs between
+       frames.
      - ``+test=registers``, writes with ``spi_cs_n`` rising 0, 5, 10 and 20 ns
        after the last edge at eight phases of ``clk_core``, each read back
      - Passed

@@ -984,7 +984,7 @@ Reset timing in test mode
 -------------------------
 
 While ``test_mode`` is high, every reset net follows ``rst_n`` alone. The soft
-resets and the reset of the SPI slave by ``spi_cs_n`` are held off.
+resets and the clear of ``spi_miso`` by ``spi_cs_n`` are held off.
 
 
 Test mode
