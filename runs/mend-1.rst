@@ -9,8 +9,8 @@ database off with ``signoff/rotator.toml`` at 85 MHz::
   make signoff SIGNOFF_NAMES=rotator
 
 The flow builds the database with the 100 MHz constraints of
-``flow/config.mk``, as for the speed grade. ``signoff/rotator_100mhz.toml`` was
-not run on it. The excerpts are in ``runs/mend-1/``.
+``flow/config.mk``, as for the speed grade, and ``signoff/rotator_100mhz.toml``
+judged it after the record at 85 MHz. The excerpts are in ``runs/mend-1/``.
 
 Causes and fixes
 ----------------
@@ -185,11 +185,27 @@ power is 1.40 mW above release 1.2's and within the goal. Run grade-5, with the
 same clock tree and retimes but without this repair, read 46.01 mW, so the
 repair's registers and the clock edge buffers take about 0.7 mW.
 
+Sign-off at 100 MHz
+-------------------
+
+After the record above, ``signoff run signoff/rotator_100mhz.toml`` ran on the
+same database without ``--record``, into a folder of its own
+(``signoff_100mhz.txt``)::
+
+  SIGNOFF FAIL rotator_100mhz (not signed off): 25 passed; failed: gatesim, record; open: bench, coverage, mutants; not applicable: frozen, rebuilt, levels, faults
+
+Slack, clocks, electrical, power (49.41 mW against 53.9 mW), IR, routing, DRC
+and LVS passed, with +0.471 ns of setup and +0.052 ns of hold. The gate-level
+runs of test ``bist`` fail for the same reason as the bench's, and their two
+items were added to ``signoff/pending`` after this run. The record class
+fails because ``runs/signoff.csv`` has no row for the grade, which only a run
+with ``--record`` writes.
+
 What failed or went unchecked
 -----------------------------
 
-- ``signoff/rotator_100mhz.toml`` was not run on this database, and its bench
-  class is open on the locked testbench's test ``bist``, as above.
+- ``signoff/rotator_100mhz.toml`` gave SIGNOFF FAIL on this database, on the
+  locked testbench's test ``bist`` and on the record class, as above.
 - A simulation without delays cannot show the race of ``spi_cs_n`` with edge
   24. The new structure turns it into the hold check of ``spi_cs_n`` against
   ``spi_sclk``, which sign-off's slack class times.

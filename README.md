@@ -56,9 +56,11 @@ The flow builds the database with the constraints of the 100 MHz speed grade
 of release 2.0, whose derivation the Band rotator specification gives in
 section Speed grade. Run mend-1's final database meets 10.0 ns in the flow's
 own timing, with +0.471 ns of setup at the slow corner and +0.052 ns of hold
-at the fast corner, but `signoff/rotator_100mhz.toml` was not run on it. At
-100 MHz the locked testbench's test `bist` fails on this RTL, as
-`signoff/pending` describes, so coverage and mutants cannot run there either.
+at the fast corner. `signoff/rotator_100mhz.toml` on it gave SIGNOFF FAIL with
+25 classes passed, among them slack, clocks and power (49.41 mW against
+53.9 mW). At 100 MHz the locked testbench's test `bist` fails on this RTL, in
+the bench and in the gate-level runs, as `signoff/pending` describes, so
+coverage and mutants cannot run there either, and the run had no `--record`.
 Release 2.0 is not built.
 
 Release 1.2 is commit bc2792e, tagged `v1.2`, signed off in run release-7.
