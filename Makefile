@@ -648,7 +648,9 @@ enable-duty-fails:
 # cases build the register port bench on a register bank whose IRQ_ENABLE
 # resets to the wrong value, on a clock gate whose test enable is tied low, on
 # SPI slaves that lose a write whose spi_cs_n rises with edge 24 or write on an
-# aborted frame, and on a core_quiet that moves with the core reset, the BIST
+# aborted frame, on register banks whose frame epoch toggles after a frame
+# without edges or is judged before the slave's copy has crossed, and on a
+# core_quiet that moves with the core reset, the BIST
 # bench on an edge buffer wrapper whose capture gate ignores BIST reads, the
 # free list bench on a free list whose pushes write no link, the memory system
 # bench on three mutants of sign-off's draw that its bench does not catch (26,
@@ -769,6 +771,28 @@ unit-bench-fails:
 	  echo "unit-bench-fails: the register port bench failed, but not on a frame aborted after 23 edges in both grades"; exit 1; \
 	else \
 	  echo "unit-bench-fails: the register port bench failed on a frame aborted after 23 edges as expected"; \
+	fi
+	@if $(UNIT_BENCH) --work build/unit_bench_spi_empty_frame --change rtl/register_bank.sv \
+	    tests/cases/unit_bench_spi_empty_frame.sed register_port; then \
+	  echo "unit-bench-fails: the benches passed a frame epoch that toggles at the end of a frame without edges"; exit 1; \
+	elif ! (for run in register_port register_port_100mhz; do \
+	    grep -q "^ERROR .*write of 0914 to 03 with spi_cs_n rising 50\.0 ns after edge 24: landed none" \
+	      build/unit_bench_spi_empty_frame/$$run.run.log || exit 1; \
+	  done); then \
+	  echo "unit-bench-fails: the register port bench failed, but not on a write after a frame without edges in both grades"; exit 1; \
+	else \
+	  echo "unit-bench-fails: the register port bench failed on a write after a frame without edges as expected"; \
+	fi
+	@if $(UNIT_BENCH) --work build/unit_bench_spi_epoch_early --change rtl/register_bank.sv \
+	    tests/cases/unit_bench_spi_epoch_judged_early.sed register_port; then \
+	  echo "unit-bench-fails: the benches passed a frame epoch judged before the slave's copy has crossed"; exit 1; \
+	elif ! (for run in register_port register_port_100mhz; do \
+	    grep -q "^ERROR .*frame aborted after 1 edges with spi_cs_n rising 0\.0 ns after: landed 01" \
+	      build/unit_bench_spi_epoch_early/$$run.run.log || exit 1; \
+	  done); then \
+	  echo "unit-bench-fails: the register port bench failed, but not on a frame aborted after its first edge in both grades"; exit 1; \
+	else \
+	  echo "unit-bench-fails: the register port bench failed on a frame aborted after its first edge as expected"; \
 	fi
 	@if $(UNIT_BENCH) --work build/unit_bench_core_quiet --change rtl/clock_reset.sv \
 	    tests/cases/unit_bench_core_quiet.sed register_port; then \

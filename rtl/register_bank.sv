@@ -10,6 +10,7 @@ module register_bank
   // SPI slave
   input  logic        spi_select_n,
   output logic        frame_epoch,
+  input  logic        epoch_seen,
   input  logic        write_request,
   input  logic [6:0]  write_address,
   input  logic [15:0] write_data,
@@ -70,6 +71,8 @@ module register_bank
   logic        select_previous;
   logic        frame_start;
   logic        frame_end;
+  logic [1:0]  frame_end_delay;
+  logic        epoch_taken;
   logic        rows_legal;
   logic        width_legal;
   logic        start_written;
@@ -274,15 +277,31 @@ module register_bank
 
   // Mark each frame's end for the SPI slave
   // The slave restarts its edge count on the first edge that finds the epoch
-  // changed. The toggle comes at least two core cycles after spi_cs_n rises and
-  // long before the next frame's first edge, so it never meets a frame's edge.
+  // changed, and copies the epoch at every edge. The epoch toggles at a frame's
+  // end only if the slave has taken its present value, so a frame without edges
+  // leaves the restart pending. The slave's copy crosses by a synchronizer of
+  // its own and is judged two cycles after the end is seen, when it shows every
+  // edge of the frame. The toggle comes at most six core cycles after spi_cs_n
+  // rises, long before the next frame's first edge.
+  synchronizer u_epoch_sync (
+    .clock(clock),
+    .reset_n(reset_n),
+    .data_in(epoch_seen),
+    .data_out(epoch_taken)
+  );
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      frame_end_delay <= '0;
       frame_epoch <= 1'b0;
-    end else if (frame_end) begin
-      frame_epoch <= !frame_epoch;
+    end else begin
+      frame_end_delay <= {frame_end_delay[0], frame_end};
+      if (frame_end_delay[1] && epoch_taken == frame_epoch) begin
+        frame_epoch <= !frame_epoch;
+      end
     end
   end
+
   assign status = {bist_busy, line_busy, sort_busy, load_busy};
 
   clock_gate u_snapshot_gate (

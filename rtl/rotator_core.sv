@@ -54,6 +54,7 @@ module rotator_core (
   logic [6:0]  read_address;
   logic [15:0] read_data;
   logic        frame_epoch;
+  logic        epoch_seen;
   logic        write_request;
   logic [6:0]  write_address;
   logic [15:0] write_data;
@@ -209,6 +210,7 @@ module rotator_core (
     .frame_reset_n(spi_frame_reset_n),
     .select_n(spi_cs_n),
     .frame_epoch(frame_epoch),
+    .epoch_seen(epoch_seen),
     .mosi(spi_mosi),
     .miso(spi_miso),
     .read_address(read_address),
@@ -224,6 +226,7 @@ module rotator_core (
     .scan_en(scan_en),
     .spi_select_n(spi_cs_n),
     .frame_epoch(frame_epoch),
+    .epoch_seen(epoch_seen),
     .write_request(write_request),
     .write_address(write_address),
     .write_data(write_data),

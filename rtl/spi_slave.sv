@@ -6,6 +6,7 @@ module spi_slave (
   input  logic        frame_reset_n,
   input  logic        select_n,
   input  logic        frame_epoch,
+  output logic        epoch_seen,
   input  logic        mosi,
   output logic        miso,
 
@@ -23,7 +24,6 @@ module spi_slave (
 
   logic [4:0]  edge_count;
   logic [4:0]  edges_before;
-  logic        epoch_seen;
   logic        selected;
   logic [7:0]  command;
   logic [15:0] shift;
@@ -35,9 +35,10 @@ module spi_slave (
   // Count rising edges in the frame
   // spi_cs_n is sampled on each edge like spi_mosi, and an edge taken while it
   // is high counts for nothing. The core toggles frame_epoch a few core cycles
-  // after spi_cs_n rises, so the first edge of the next frame restarts the
-  // count. Nothing here is cleared when spi_cs_n rises, which may happen
-  // together with the last edge of a frame.
+  // after spi_cs_n rises, once it has seen that this slave took the epoch
+  // before, so the first edge of the next frame restarts the count however many
+  // frames without edges came between. Nothing here is cleared when spi_cs_n
+  // rises, which may happen together with the last edge of a frame.
   assign selected = !select_n;
   assign edges_before = frame_epoch != epoch_seen ? 5'd0 : edge_count;
 

@@ -120,7 +120,13 @@ reason = "The SPI clock samples spi_cs_n on each rising edge like spi_mosi, and 
 scheme = "other"
 from = ["*u_register_bank*frame_epoch"]
 to = ["*u_spi_slave*"]
-reason = "The core toggles the frame epoch two to four core cycles after spi_cs_n rises. spi_cs_n then stays high for at least 100 ns and falls at least 30 ns before the next frame's first edge, so no spi_sclk edge comes while the epoch changes."
+reason = "The core toggles the frame epoch four to six core cycles after spi_cs_n rises, and only when the SPI slave has taken its present value. spi_cs_n then stays high for at least 100 ns and falls at least 30 ns before the next frame's first edge, so no spi_sclk edge comes while the epoch changes."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_spi_slave*epoch_seen"]
+to = ["*u_epoch_sync*"]
+reason = "The SPI slave's copy of the frame epoch reaches the core through a two-flop synchronizer. The core judges it two cycles after it sees spi_cs_n rise, so the copy shows every edge of the frame even when its synchronizer takes a cycle longer than the select's."
 
 [[crossing]]
 scheme = "other"

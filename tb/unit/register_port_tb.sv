@@ -46,6 +46,8 @@ module register_port_tb;
   logic [6:0]  read_address;
   logic [15:0] read_data;
   logic        frame_epoch;
+  logic        epoch_seen;
+  logic        epoch_seen_late;
   logic        write_request;
   logic [6:0]  write_address;
   logic [15:0] write_data;
@@ -156,6 +158,7 @@ module register_port_tb;
     .frame_reset_n(spi_frame_reset_n),
     .select_n(spi_cs_n),
     .frame_epoch(frame_epoch),
+    .epoch_seen(epoch_seen),
     .mosi(spi_mosi),
     .miso(spi_miso),
     .read_address(read_address),
@@ -165,12 +168,21 @@ module register_port_tb;
     .write_data(write_data)
   );
 
+  // Hand the slave's epoch copy to the core late
+  // The copy and spi_cs_n reach the core by separate synchronizers, either of
+  // which may take a cycle longer. A delay of 1.5 core cycles on the copy
+  // stands for the worst order, which a simulation without delays never shows.
+  always @(epoch_seen) begin
+    epoch_seen_late <= #(1.5 * core_period) epoch_seen;
+  end
+
   register_bank u_register_bank (
     .clock(clk_core),
     .reset_n(core_chip_reset_n),
     .scan_en(scan_en),
     .spi_select_n(spi_cs_n),
     .frame_epoch(frame_epoch),
+    .epoch_seen(epoch_seen_late),
     .write_request(write_request),
     .write_address(write_address),
     .write_data(write_data),
@@ -384,6 +396,12 @@ module register_port_tb;
     spi_frame({1'b1, address}, 16'h0000, 25, SELECT_RISE_DEFAULT, value);
   endtask
 
+  // Run one frame in which spi_sclk does not rise
+  task automatic spi_empty_frame(input real low_time);
+    logic [15:0] unused;
+    spi_frame(8'h00, 16'h0000, 0, SPI_HALF_PERIOD + low_time, unused);
+  endtask
+
   // List the writes that landed from the given entry of the log
   function automatic string landed_list(input int first);
     string list;
@@ -593,6 +611,25 @@ module register_port_tb;
       end
     end
     $display("registers: %0d aborted frames checked", $size(abort_edges) * $size(select_rises));
+
+    // Frames without edges write nothing, and the next frames work
+    // A frame whose spi_cs_n stays low for 200 ns with spi_sclk idle comes
+    // before a write and before each of two reads, once, twice and three times.
+    $display("registers: frames without spi_sclk edges");
+    for (int empty_frames = 1; empty_frames <= 3; empty_frames++) begin
+      logic [15:0] rows_data;
+      logic [15:0] width_data;
+      rows_data = 16'h02D8 + 16'(empty_frames);
+      width_data = 16'h0913 + 16'(empty_frames);
+      spi_write(7'h02, rows_data);
+      repeat (empty_frames) spi_empty_frame(200.0);
+      check_write_landing(7'h03, width_data, SELECT_RISE_DEFAULT);
+      repeat (empty_frames) spi_empty_frame(200.0);
+      check_read(7'h03, width_data);
+      repeat (empty_frames) spi_empty_frame(200.0);
+      check_read(7'h02, rows_data);
+      $display("registers: %0d frames without edges before each frame checked", empty_frames);
+    end
 
     // Status snapshot
     $display("registers: status snapshot at spi_cs_n fall");
