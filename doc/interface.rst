@@ -358,8 +358,12 @@ at once after edge 24 of a write frame. The chip samples ``spi_cs_n`` on each
 rising edge of ``spi_sclk``, as it samples ``spi_mosi``, and clears nothing when
 ``spi_cs_n`` rises, so the write is taken whole. The SPI slave then holds it
 until edge 24 of the next write frame, and only ``rst_n`` clears it. The core
-marks the end of each frame a few core cycles after ``spi_cs_n`` rises, and the
-first edge of the next frame starts a new count from that mark.
+marks the end of each frame four to six core cycles after ``spi_cs_n`` rises,
+which the gap of 4 core cycles and the 30 ns before the first edge place ahead
+of the next frame, and the first edge of the next frame starts a new count from
+that mark. A frame
+in which ``spi_sclk`` does not rise writes nothing and leaves the mark of the
+frame before it, so the frame after it starts a new count as well.
 
 
 Registers

@@ -609,6 +609,10 @@ Gray-coded pointers, or a toggle handshake.
      - ``clk_core`` to ``spi_sclk``
      - Toggled a few core cycles after ``spi_cs_n`` rises, sampled on the next
        frame's edges, long after it has settled
+   * - SPI slave's copy of the frame epoch
+     - ``spi_sclk`` to ``clk_core``
+     - Two-flop synchronizer, judged two cycles after the core sees
+       ``spi_cs_n`` rise
    * - ``rst_n``
      - Pad to every clocked domain
      - Reset synchronizer in each domain
@@ -1207,8 +1211,12 @@ no free-running clock, so it takes ``rst_n`` directly, with no synchronizer.
 It samples ``spi_cs_n`` on each rising edge of ``spi_sclk``, as it samples
 ``spi_mosi``, and an edge taken while ``spi_cs_n`` is high counts for nothing.
 Its edge count restarts on the first edge that finds the core's frame epoch
-changed, which the register bank toggles two to four core cycles after it sees
-``spi_cs_n`` rise, long before the next frame can start. Nothing that the write
+changed, and every edge copies the epoch. The copy reaches the register bank
+through a two-flop synchronizer. Two cycles after the bank sees ``spi_cs_n``
+rise, it toggles the epoch if the copy equals it, four to six core cycles after
+the rise and long before the next frame can start. A frame without edges
+leaves the copy unequal and the epoch as it was, so the next frame restarts the
+count however many such frames came before it. Nothing that the write
 hand-off samples is cleared when ``spi_cs_n`` rises, so ``spi_cs_n`` may rise
 together with edge 24, and the write that the slave hands to the core (its
 request toggle, address and data) is reset by ``rst_n`` alone. ``spi_cs_n``
