@@ -238,7 +238,7 @@ as soon as it arrives. The port holds the latest boundary word until the next
 word arrives, and that word's credit waits with it. Credit is returned four words at a time,
 so up to three words that the chip has taken or dropped can stay unreturned until
 more words arrive. Words wait in the input FIFO, and their credits with them,
-while no band is loading.
+while no band is loading, but for end-of-row words that share an entry.
 
 Output bus
 ----------

@@ -410,13 +410,14 @@ records under Weaknesses. The loading half's macros serve only the bucket pass,
 at one half-word write a cycle.
 
 The testbench measures three figures in its sustained workload run, in core
-cycles or in cycles of ``ob_clk_src``. Their limits are binding. At 100 MHz the
-input bus carries one word a core cycle, end-of-row words included, so a band
-of *N* records in *R* rows loads at no more than *N* / (*N* + *R*) records a
-cycle, and the limit of 950 applies up to that bound. At 85 MHz the input bus
-brings 1.18 words a core cycle, and the load takes a boundary that ends its row
-in one cycle, so the bus sets the rate only in bands with fewer than six
-boundaries a row.
+cycles or in cycles of ``ob_clk_src``. Their limits are binding. A band of *N*
+records in *R* rows needs *N* + *R* bus words, and the input bus brings 1.18
+words a core cycle at 85 MHz and one at 100 MHz, so the band loads at no more
+than that many times *N* / (*N* + *R*) records a core cycle. The limit of 950
+holds in the bands whose bound is at least 980 records per 1,000 core cycles,
+which leaves room for credit that comes back four words at a time, at most once
+in four ``ib_clk`` cycles. At 85 MHz those are the bands with at least five
+boundaries a row, and at 100 MHz those with at least 49.
 
 .. list-table:: Throughput figures
    :header-rows: 1
@@ -428,7 +429,8 @@ boundaries a row.
    * - ``records_per_kcycle``
      - Records per 1,000 core cycles through the slowest of the bucket pass,
        merge pass and sweep, in every band in which every column holds at least
-       64 records, whatever its row count
+       64 records and whose input bus bound is at least 980, whatever its row
+       count
      - at least 950
    * - ``out_busy_pct``
      - Cycles of ``ob_clk_src`` with a beat on the output bus, in percent, from the
