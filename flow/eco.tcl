@@ -40,6 +40,114 @@ proc restore_diodes {diodes} {
   }
 }
 
+# Put a diode beside each gate that the antenna rounds leave
+# For a scan enable pin at the edge of the half-density band in front of a
+# macro's pins, repair_antennas put each round's diode 20 to 40 um away in the
+# crowded rows beyond, where the router joined it to the net only through
+# Metal4, and six rounds left the pin as it was (run mend-2). Each gate that
+# check_antennas still reports gets a diode on the nearest free site, the band
+# included, fixed there, and its net is routed again.
+proc place_pin_diodes {report} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set width [$master getWidth]
+
+  # Read the violating pins from the report
+  set pins [dict create]
+  set pin ""
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^Net: } $line]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[string match "*VIOLATED*" $line] && $pin ne ""} {
+      dict set pins $pin 1
+    }
+  }
+  close $file
+
+  set count 0
+  foreach name [dict keys $pins] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      error "antenna report names pin $name, which is not in the design"
+    }
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+
+    # Collect the cells round the pin
+    set reach 30000
+    set boxes {}
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] > $pin_x - $reach - $width && [$box xMin] < $pin_x + $reach + $width &&
+          [$box yMax] > $pin_y - $reach - 4000 && [$box yMin] < $pin_y + $reach + 4000} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+
+    # Take the nearest free site
+    set best ""
+    set best_distance inf
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      set row_y [$row_box yMin]
+      if {abs($row_y - $pin_y) > $reach} {
+        continue
+      }
+      set site_width [[$row getSite] getWidth]
+      set row_x [$row_box xMin]
+      set first [expr {max($row_x, $row_x + (($pin_x - $reach - $row_x) / $site_width) * $site_width)}]
+      for {set x $first} {$x + $width <= [$row_box xMax] && $x <= $pin_x + $reach} {incr x $site_width} {
+        set distance [expr {abs($x + $width / 2 - $pin_x) + abs($row_y + [$row_box dy] / 2 - $pin_y)}]
+        if {$distance >= $best_distance} {
+          continue
+        }
+        set free 1
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {$x < $x1 && $x + $width > $x0 && $row_y < $y1 && $row_y + [$row_box dy] > $y0} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set best [list $x $row_y [$row getOrient]]
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no free site within [expr {$reach / 1000}] um of antenna pin $name"
+    }
+
+    # Place the diode and open its net
+    lassign $best x y orient
+    set index 0
+    while {[$block findInst antenna_pin_$index] ne "NULL"} {
+      incr index
+    }
+    set diode [odb::dbInst_create $block $master antenna_pin_$index]
+    $diode setOrient $orient
+    $diode setLocation $x $y
+    $diode setPlacementStatus FIRM
+    [$diode findITerm A] connect $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts [format "antenna diode %s for %s at %.2f %.2f um" [$diode getName] $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr count
+  }
+  return $count
+}
+
 # Read the routed database of the round before
 # The first round repairs the detailed route, the second round the first
 # round's result on its own extracted wires.
@@ -181,12 +289,33 @@ if {$changed > 0} {
 }
 
 # Repair antennas on the new wires
+# The rounds stop once one leaves as many violations as the round before.
 set rounds 0
-while {[check_antennas] > 0 && $rounds < 6} {
+set violations [check_antennas]
+set previous inf
+while {$violations > 0 && $violations < $previous && $rounds < 6} {
   incr rounds
   repair_antennas sg13g2_antennanp -iterations 3
   detailed_route -output_drc $build_dir/reports/${output}_drc.rpt -droute_end_iter 30 -verbose 1
   report_run_time "antenna round $rounds" $start
+  set previous $violations
+  set violations [check_antennas]
+}
+
+# Put a diode beside each gate that is left
+set rounds 0
+while {$violations > 0 && $rounds < 3} {
+  incr rounds
+  check_antennas -report_file $build_dir/reports/${output}_antenna_$rounds.rpt
+  global_route -start_incremental
+  place_pin_diodes $build_dir/reports/${output}_antenna_$rounds.rpt
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/${output}_drc.rpt -droute_end_iter 30 -verbose 1
+  report_run_time "pin diode round $rounds" $start
+  set violations [check_antennas]
+}
+if {$violations > 0} {
+  error "$violations nets still break the antenna rule after the pin diodes"
 }
 
 # Fill the rows again
