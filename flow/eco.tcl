@@ -46,7 +46,9 @@ proc restore_diodes {diodes} {
 # crowded rows beyond, where the router joined it to the net only through
 # Metal4, and six rounds left the pin as it was (run mend-2). Each gate that
 # check_antennas still reports gets a diode on the nearest free site, the band
-# included, fixed there, and its net is routed again.
+# included, fixed there, and its net is routed again. The detailed placer
+# treats the band's half-density blockage as a full one, so a band that takes a
+# diode becomes a soft blockage.
 proc place_pin_diodes {report} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -138,6 +140,16 @@ proc place_pin_diodes {report} {
     $diode setLocation $x $y
     $diode setPlacementStatus FIRM
     [$diode findITerm A] connect $net
+    set diode_box [$diode getBBox]
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {![$blockage isSoft] && [$box xMin] < [$diode_box xMax] && [$box xMax] > [$diode_box xMin]
+          && [$box yMin] < [$diode_box yMax] && [$box yMax] > [$diode_box yMin]} {
+        $blockage setSoft
+        puts [format "blockage %.2f %.2f %.2f %.2f um made soft for the diode" [expr {[$box xMin] / 1000.0}] \
+          [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+      }
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
