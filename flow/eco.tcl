@@ -321,6 +321,20 @@ while {$violations > 0 && $rounds < 3} {
   check_antennas -report_file $build_dir/reports/${output}_antenna_$rounds.rpt
   global_route -start_incremental
   place_pin_diodes $build_dir/reports/${output}_antenna_$rounds.rpt
+
+  # Legalise again, so that the placer's own copy of the rows holds the diodes
+  # Without this the filler placement put a filler over each diode.
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  }
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
   global_route -end_incremental
   detailed_route -output_drc $build_dir/reports/${output}_drc.rpt -droute_end_iter 30 -verbose 1
   report_run_time "pin diode round $rounds" $start
