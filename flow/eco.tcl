@@ -292,9 +292,21 @@ foreach inst [$block getInsts] {
 puts "cells added, resized or moved: $changed of [llength [$block getInsts]]"
 
 # Route the changed nets
-# A round that changed no cell keeps every wire and skips the detailed router.
+# The incremental global route drops the wires of every net whose pins
+# changed, and setting the antenna diodes aside and back changes each net that
+# has a diode (3,105 in run mend-2). A round that changed no cell therefore
+# routes those nets again as well, and only a round that left every net with
+# its wire skips the detailed router.
 global_route -end_incremental -congestion_report_file $build_dir/reports/${output}_congestion.rpt
-if {$changed > 0} {
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "nets without wires after the global route: $unrouted"
+if {$changed > 0 || $unrouted > 0} {
   detailed_route -output_drc $build_dir/reports/${output}_drc.rpt -droute_end_iter 30 \
     -drc_report_iter_step 5 -verbose 1
   report_run_time "routing" $start

@@ -16,6 +16,16 @@ global_connect
 
 # Check the routed database
 check_placement -verbose
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "[llength $unrouted] nets have no wires, among them [lrange $unrouted 0 4]"
+}
 set antenna_nets [check_antennas -report_file $build_dir/reports/final_antennas.rpt]
 puts "nets over the antenna rules: $antenna_nets"
 
