@@ -396,7 +396,8 @@ scan-sim: $(FINAL_STAGE)
 # Each round repairs on the previous round's extracted wires and routes the
 # cells that it changed. A third round judges the second round's own wires,
 # which in run grade-5 left a macro input 0.004 ns short of hold at the fast
-# corner on the final database. A round that finds nothing keeps every wire.
+# corner on the final database. Every round routes again the nets whose
+# antenna diodes the design repair set aside, even when it changed no cell.
 # The clock edge stage then gives registers with slow clock edges on the
 # extracted wires buffers beside them, and a fourth round repairs the timing
 # that this moves.
