@@ -4,7 +4,7 @@ The band rotator is a stand-alone chip that turns a rasterized band of up to 1,0
 
 ![Final layout](runs/layout.png)
 
-The picture shows the final GDS of run mend-1 (Metal3 to TopMetal2 and the
+The picture shows the final GDS of run mend-2 (Metal3 to TopMetal2 and the
 seal ring, without fill): the eight edge-buffer macros in the
 four corners, the bucket tables and block links in the middle column, and the
 logic between them.
@@ -12,9 +12,9 @@ logic between them.
 ## Status
 
 The design in this tree repairs four faults that release 1.2 shows at its
-pins. Run mend-1 laid it out anew from an empty build folder, and sign-off
+pins. Run mend-2 laid it out anew from an empty build folder, and sign-off
 with `signoff/rotator.toml` at 85 MHz gave the following on its final
-database (record runs/mend-1.rst):
+database (record runs/mend-2.rst):
 
 ```
 SIGNOFF PASS rotator: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -32,7 +32,12 @@ always give.
 
 The SPI slave samples `spi_cs_n` on each edge of `spi_sclk`, as it samples
 `spi_mosi`, so a write frame whose `spi_cs_n` rises together with edge 24 is a
-hold check of `spi_cs_n` in sign-off's timing, and lands whole.
+hold check of `spi_cs_n` in sign-off's timing, and lands whole. The slave
+restarts its count on a frame epoch that the core toggles after `spi_cs_n`
+rises, and only once the slave has taken the epoch before, so a frame in which
+`spi_sclk` does not rise writes nothing and the next frame works, however many
+such frames come in a row. The design of run mend-1 lost the frame after an odd
+number of them.
 
 An end of row that follows a boundary now shares the boundary's entry in the
 input FIFO, so the load takes one core cycle for both. A band of 1,024 rows by
@@ -46,19 +51,19 @@ The output bus meets its window only with a board source on `ob_clk_src` whose
 high time is 5.0 ± 0.2 ns (a duty cycle of 48 to 52%) and whose edges take 0.9
 to 1.1 ns, conditions that the requirements do not give. The chip forwards
 `ob_clk_src` inverted, so the receiving edge of `ob_clk` follows the source's
-falling edge and moves with its high time. With such a source, run mend-1
-gives 0.999 ns of setup and 0.116 ns of hold at the slow corner. A source of
+falling edge and moves with its high time. With such a source, run mend-2
+gives 0.731 ns of setup and 0.098 ns of hold at the slow corner. A source of
 45 to 55% takes another 0.3 ns from setup or hold, which leaves hold at the
-slow corner at about −0.18 ns, a miss. The target is therefore open until the
+slow corner at about −0.20 ns, a miss. The target is therefore open until the
 customer accepts the condition (Band rotator design review, finding O3).
 
 The flow builds the database with the constraints of the 100 MHz speed grade
 of release 2.0, whose derivation the Band rotator specification gives in
-section Speed grade. Run mend-1's final database meets 10.0 ns in the flow's
-own timing, with +0.471 ns of setup at the slow corner and +0.052 ns of hold
-at the fast corner. `signoff/rotator_100mhz.toml` on it gave SIGNOFF FAIL with
-25 classes passed, among them slack, clocks and power (49.41 mW against
-53.9 mW). At 100 MHz the locked testbench's test `bist` fails on this RTL, in
+section Speed grade. Run mend-2's final database meets 10.0 ns in the flow's
+own timing, with +0.462 ns of setup at the slow corner and +0.052 ns of hold
+at the fast corner. `signoff/rotator_100mhz.toml` was not run on it. On run
+mend-1's database it gave SIGNOFF FAIL with 25 classes passed, among them
+slack, clocks and power (49.41 mW against 53.9 mW). At 100 MHz the locked testbench's test `bist` fails on this RTL, in
 the bench and in the gate-level runs, as `signoff/pending` describes, so
 coverage and mutants cannot run there either, and the run had no `--record`.
 Release 2.0 is not built.
@@ -138,35 +143,35 @@ The die outline, from the south pad row and 53% starting utilization, is
 
 ## Targets and results
 
-Figures are those of the design in this tree and come from run mend-1, whose
+Figures are those of the design in this tree and come from run mend-2, whose
 `make signoff` judged its final database with `signoff/rotator.toml` at
 85 MHz, and from the unit benches for the load rate. Release 1.2's figures are
 in the tables after this one, and in run release-7.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at the slow corner, 5% OCV, every mode, register and macro paths | slack at least 0 | 2.182 ns | mend-1 |
-| Hold at register and macro inputs, slow, typical and fast corners | slack at least 0 | 0.052 ns, at the fast corner | mend-1 |
-| Output bus against `ob_clk` at 10 pF | output delay 5.0 ns, hold 1.0 ns | Met only with a board source of 48 to 52% duty and 0.9 to 1.1 ns edges, which the requirements do not give. Setup 0.999 ns and hold 0.116 ns slow, 0.668 and 0.993 ns typical, 0.479 and 1.516 ns fast. With a source of 45 to 55%, about −0.18 ns of hold at the slow corner. Open | mend-1 |
-| Slew, capacitance and fanout | Liberty and SDC limits | pass | mend-1 |
-| Clock slew | 150 ps | 94.1 ps at the typical corner, pass at every corner | mend-1 |
-| Port registers against their domain's mean clock arrival | 0.5 ns for the buses, 1.5 ns for SPI, 1.2 ns in shift | at most 0.294, 0.044 and 0.335 ns | mend-1 |
-| Record throughput, dense band | `records_per_kcycle` at least 950 | 953 in the testbench's band of 64 rows; 999 in the load rate bench's band of 1,024 rows | mend-1, `make unit-bench` |
-| Output bus use, sparse band | `out_busy_pct` at least 95 | 100 | mend-1 |
-| Memory BIST of all 12 macros | `bist_cycles` at most 30,000 | 20,495 | mend-1 |
-| Bench runs, mutants, coverage | all pass; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | all pass; 27 of 30 and 19 of 20 mutants caught; 99.9% of lines, 97.5% of branches | mend-1 |
-| Gate-level simulation, equivalence, crossings, structure | pass | pass | mend-1 |
-| Synthesized size | at most 96,000 cells, 1.5 times the specification's 64,000 | sign-off counts 47,122 without buffers and ties, 51,653 with them | mend-1 |
+| Setup at the slow corner, 5% OCV, every mode, register and macro paths | slack at least 0 | 1.868 ns | mend-2 |
+| Hold at register and macro inputs, slow, typical and fast corners | slack at least 0 | 0.052 ns, at the fast corner | mend-2 |
+| Output bus against `ob_clk` at 10 pF | output delay 5.0 ns, hold 1.0 ns | Met only with a board source of 48 to 52% duty and 0.9 to 1.1 ns edges, which the requirements do not give. Setup 0.731 ns and hold 0.098 ns slow, 0.531 and 0.975 ns typical, 0.410 and 1.510 ns fast. With a source of 45 to 55%, about −0.20 ns of hold at the slow corner. Open | mend-2 |
+| Slew, capacitance and fanout | Liberty and SDC limits | pass | mend-2 |
+| Clock slew | 150 ps | 94.6 ps at the typical corner, pass at every corner | mend-2 |
+| Port registers against their domain's mean clock arrival | 0.5 ns for the buses, 1.5 ns for SPI, 1.2 ns in shift | at most 0.300, 0.028 and 0.531 ns | mend-2 |
+| Record throughput, dense band | `records_per_kcycle` at least 950 | 953 in the testbench's band of 64 rows; 999 in the load rate bench's band of 1,024 rows | mend-2, `make unit-bench` |
+| Output bus use, sparse band | `out_busy_pct` at least 95 | 100 | mend-2 |
+| Memory BIST of all 12 macros | `bist_cycles` at most 30,000 | 20,495 | mend-2 |
+| Bench runs, mutants, coverage | all pass; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | all pass; 27 of 30 and 18 of 20 mutants caught; 99.9% of lines, 97.5% of branches | mend-2 |
+| Gate-level simulation, equivalence, crossings, structure | pass | pass | mend-2 |
+| Synthesized size | at most 96,000 cells, 1.5 times the specification's 64,000 | sign-off counts 47,092 without buffers and ties, 51,620 with them | mend-2 |
 | Starting utilization | 53% | 53.1% | mend-1 |
-| Power on the workload, typical corner | at most 48 mW | 46.71 mW, with 1.128 mm² of cells | mend-1 |
-| Scan | 8 chains, lengths within 5% | 1,011 and 1,012 flops, 0.1% apart; shift simulation passes on the final netlist | mend-1 |
-| Routing on Metal1 to Metal5 | no router or antenna violation | 0 and 0 | mend-1 |
-| DRC with density rules, seal ring and fill | clean, no waiver | clean with the kit's main and density rules; the extra rules were not run on this GDS | mend-1 |
-| LVS | clean | pass, 26 of 26 items | mend-1 |
-| Supply connection of every cell | every supply pin on its net | pass | mend-1 |
-| Static IR drop | 3% of the supply on each rail | 0.28% on VDD, 0.29% on VSS | mend-1 |
-| DC current density, grid and pad connections | technology LEF limits | pass on both rails | mend-1 |
-| Die outline and pad order | release 1.0's | 4,790.40 by 3,054.24 µm, pad list checked against the specification's pad order | mend-1 |
+| Power on the workload, typical corner | at most 48 mW | 46.68 mW, with 1.131 mm² of cells | mend-2 |
+| Scan | 8 chains, lengths within 5% | 1,010 to 1,012 flops, 0.2% apart; shift simulation passes on the final netlist | mend-2 |
+| Routing on Metal1 to Metal5 | no router or antenna violation | 0 and 0 | mend-2 |
+| DRC with density rules, seal ring and fill | clean, no waiver | clean with the kit's main and density rules; the extra rules were not run on this GDS | mend-2 |
+| LVS | clean | pass, 26 of 26 items | mend-2 |
+| Supply connection of every cell | every supply pin on its net | pass | mend-2 |
+| Static IR drop | 3% of the supply on each rail | 0.27% on VDD, 0.29% on VSS | mend-2 |
+| DC current density, grid and pad connections | technology LEF limits | pass on both rails | mend-2 |
+| Die outline and pad order | release 1.0's | 4,790.40 by 3,054.24 µm, pad list checked against the specification's pad order | mend-2 |
 
 ### Release 1.1 and 1.2
 
@@ -299,7 +304,7 @@ from `tests/cases/`.
 | Scan chains: count, ports, balance within 5%, ends, no flop of a skew group at either end of a chain, every flop on one chain | `make check-scan` | `make check-scan-fails` (an unbalanced chain, a chain ending on a synchronizer, a chain ending on a capture register) |
 | Scan shift through every chain of the final netlist | `make scan-sim` | the same target, on a broken chain and on a clock gate tied closed in shift |
 | No control output unknown after reset, four-state Icarus simulation of the final netlist | `make four-state-sim` | `make four-state-sim-fails` (an undriven `ob_valid` flop) |
-| Unit testbenches in `tb/unit/`, with a check bound into each that every clock gate passes an edge exactly when its enable or `scan_en` was high, that every capture register is clocked exactly in the cycle after a read at its macro's pins, and that gated registers equal copies written without gates | `make unit-bench` | `make unit-bench-fails` (a register bank whose `IRQ_ENABLE` resets to 0x0007, a gate cell whose test enable is tied low, an edge buffer capture gate that ignores BIST reads, a free list whose stack pushes write no link, sign-off's surviving mutants 26, 28 and 29, two wrong registered compares of the sweep, an input port that writes every end of row as an entry of its own, ten faults of the port resets and of the held boundary word, two SPI slaves that lose or invent a write, two register banks whose frame epoch toggles after a frame without edges or is judged before the slave's copy has crossed, and a `core_quiet` that moves with the core reset) |
+| Unit testbenches in `tb/unit/`, with a check bound into each that every clock gate passes an edge exactly when its enable or `scan_en` was high, that every capture register is clocked exactly in the cycle after a read at its macro's pins, and that gated registers equal copies written without gates | `make unit-bench` | `make unit-bench-fails` (a register bank whose `IRQ_ENABLE` resets to 0x0007, a gate cell whose test enable is tied low, an edge buffer capture gate that ignores BIST reads, a free list whose stack pushes write no link, sign-off's surviving mutants 27, 28 and 30 of run mend-2's draw, two wrong registered compares of the sweep, an input port that writes every end of row as an entry of its own, ten faults of the port resets and of the held boundary word, two SPI slaves that lose or invent a write, two register banks whose frame epoch toggles after a frame without edges (the draw's survivor 108) or is judged before the slave's copy has crossed, and a `core_quiet` that moves with the core reset) |
 | Signal wires on Metal1 to Metal5 only, and pins above Metal5 only on bond pads; the specification's limits leave the signal layers to this check, since every signal port is a bond pad on TopMetal2 | `make check-routing-layers` | `make check-routing-layers-fails` (signal wires moved to TopMetal1) |
 | DC current density of the supply grid, vias, pins and pad feed points against the technology LEF, on each supply network written with the IR check's settings and solved again with one join per cell supply terminal | `make check-current-density` | `make check-current-density-fails` (one Metal5 segment at 1 A, one cell drawing 20 mA) |
 | Final netlist read back by Yosys before sign-off, since a name that begins with a digit stops every netlist reader | `make check-netlist` | `make check-netlist-fails` (a wire renamed to begin with a digit) |
