@@ -2,8 +2,9 @@ mend-2: frames without spi_sclk edges, laid out anew
 ====================================================
 
 Run mend-2 laid out the RTL of commit f1eecac from an empty build folder in a
-clone of its own, with the flow of run mend-1, and signed the final database
-off with ``signoff/rotator.toml`` at 85 MHz::
+clone of its own, with the flow of run mend-1 up to detailed routing and the
+ECO and final stages of commit 5c7aef9, and signed the final database off with
+``signoff/rotator.toml`` at 85 MHz::
 
   make gds
   make signoff SIGNOFF_NAMES=rotator
