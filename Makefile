@@ -650,8 +650,9 @@ enable-duty-fails:
 # resets to the wrong value, on a clock gate whose test enable is tied low, on
 # SPI slaves that lose a write whose spi_cs_n rises with edge 24 or write on an
 # aborted frame, on register banks whose frame epoch toggles after a frame
-# without edges or is judged before the slave's copy has crossed, and on a
-# core_quiet that moves with the core reset, the BIST
+# without edges or is judged before the slave's copy has crossed, on register
+# banks that miss a frame ending in their reset or take no snapshot when they
+# leave it, and on a core_quiet that moves with the core reset, the BIST
 # bench on an edge buffer wrapper whose capture gate ignores BIST reads, the
 # free list bench on a free list whose pushes write no link, the memory system
 # bench on three mutants of sign-off's draw that its bench does not catch (26,
@@ -794,6 +795,26 @@ unit-bench-fails:
 	  echo "unit-bench-fails: the register port bench failed, but not on a frame aborted after its first edge in both grades"; exit 1; \
 	else \
 	  echo "unit-bench-fails: the register port bench failed on a frame aborted after its first edge as expected"; \
+	fi
+	@if $(UNIT_BENCH) --work build/unit_bench_spi_select_reset --change rtl/register_bank.sv \
+	    tests/cases/unit_bench_spi_select_reset_high.sed register_port; then \
+	  echo "unit-bench-fails: the benches passed a register bank that misses a frame ending in its reset"; exit 1; \
+	elif ! grep -q "^ERROR .*rst_n at phase [0-9]* of 20, frame after rst_n, spi_cs_n rising 0\.001 ns after the edge: next frames failed" \
+	    build/unit_bench_spi_select_reset/register_port.run.log; then \
+	  echo "unit-bench-fails: the register port bench failed, but not on a frame after a frame of one edge at once after rst_n"; exit 1; \
+	else \
+	  echo "unit-bench-fails: the register port bench failed on a frame after a frame of one edge at once after rst_n as expected"; \
+	fi
+	@if $(UNIT_BENCH) --work build/unit_bench_spi_snapshot_reset --change rtl/register_bank.sv \
+	    tests/cases/unit_bench_spi_snapshot_after_reset.sed register_port; then \
+	  echo "unit-bench-fails: the benches passed a register bank that takes no snapshot when it leaves reset"; exit 1; \
+	elif ! (for run in register_port register_port_100mhz; do \
+	    grep -q "^ERROR .*read of register 05: got 0, expected 2" \
+	      build/unit_bench_spi_snapshot_reset/$$run.run.log || exit 1; \
+	  done); then \
+	  echo "unit-bench-fails: the register port bench failed, but not on the snapshot of a frame at once after rst_n in both grades"; exit 1; \
+	else \
+	  echo "unit-bench-fails: the register port bench failed on the snapshot of a frame at once after rst_n as expected"; \
 	fi
 	@if $(UNIT_BENCH) --work build/unit_bench_core_quiet --change rtl/clock_reset.sv \
 	    tests/cases/unit_bench_core_quiet.sed register_port; then \

@@ -254,12 +254,17 @@ module register_bank
 
   // Take the read snapshot when spi_cs_n falls
   // Only registers that the core changes are copied. The settings change only
-  // by SPI writes, which land before the next frame can begin.
+  // by SPI writes, which land before the next frame can begin. The SPI slave
+  // leaves reset when rst_n rises, up to three core cycles before this bank,
+  // and a frame may start at once. The select's synchronizer is therefore not
+  // reset, so that in the bank's first cycle it already shows spi_cs_n as it
+  // was a cycle before. A frame's spi_cs_n stays low for at least 30 ns, which
+  // is then still in view, and the bank sees the frame start and end.
   synchronizer #(
     .RESET_VALUE(1'b1)
   ) u_select_sync (
     .clock(clock),
-    .reset_n(reset_n),
+    .reset_n(1'b1),
     .data_in(spi_select_n),
     .data_out(select_synchronized)
   );

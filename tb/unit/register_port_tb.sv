@@ -863,6 +863,77 @@ module register_port_tb;
     spi_write(7'h06, 16'h003F);
     check_read(7'h06, 16'h0000);
 
+    // Frames of one edge around the rise of rst_n
+    // The SPI slave leaves reset with rst_n, but the register bank only after
+    // its reset synchronizer, so such a frame can end before the bank runs. It
+    // writes nothing, and the next write must land whole. rst_n rises at 20
+    // phases of clk_core. A frame that starts at once after it has its edge
+    // 30 ns later, and spi_cs_n rises 1 ps, 10 ns or 20 ns after the edge. A
+    // frame that rst_n cuts has its edge 5 ns after the rise, and spi_cs_n
+    // rises 30 ns after rst_n, the least that the interface allows.
+    $display("registers: frames of one edge around the rise of rst_n");
+    for (int run = 0; run < 80; run++) begin
+      int          phase;
+      bit          frame_cut;
+      real         edge_delay;
+      real         select_delay;
+      logic [15:0] width_data;
+      int          errors_before;
+      errors_before = errors;
+      phase = run / 4;
+      frame_cut = run % 4 == 3;
+      edge_delay = frame_cut ? 5.0 : 30.0;
+      select_delay = frame_cut ? 25.0 : run % 4 == 0 ? 0.001 : 10.0 * (run % 4);
+      width_data = 16'h000E + 16'(run * 16'h0101);
+      @(posedge clk_core);
+      rst_n = 1'b0;
+      spi_mosi = 1'b0;
+      if (frame_cut) begin
+        spi_cs_n = 1'b0;
+      end
+      #(100.0 + core_period * phase / 20.0);
+      rst_n = 1'b1;
+      #0.001;
+      spi_cs_n = 1'b0;
+      #(edge_delay - 0.001);
+      spi_sclk = 1'b1;
+      #(select_delay);
+      spi_cs_n = 1'b1;
+      #(SPI_HALF_PERIOD - select_delay);
+      spi_sclk = 1'b0;
+      #(SELECT_HIGH_TIME - SPI_HALF_PERIOD + select_delay);
+      check_write_landing(7'h03, width_data, SELECT_RISE_DEFAULT);
+      check_read(7'h01, 16'h0000);
+      check_read(7'h03, width_data);
+      if (errors != errors_before) begin
+        string frame_name;
+        if (frame_cut) begin
+          frame_name = "frame cut by rst_n";
+        end else begin
+          frame_name = "frame after rst_n";
+        end
+        $display("ERROR %t rst_n at phase %0d of 20, %s, spi_cs_n rising %0.3f ns after the edge: next frames failed",
+                 $realtime, phase, frame_name, select_delay);
+        errors++;
+      end
+    end
+    $display("registers: 80 frames at 20 phases of rst_n checked");
+
+    // Snapshot of a read frame at once after rst_n
+    // The bank takes it in its first cycle out of reset, when the status
+    // inputs already hold their values.
+    $display("registers: status snapshot of a frame at once after rst_n");
+    for (int phase = 0; phase < 4; phase++) begin
+      sort_busy = 1'b1;
+      @(posedge clk_core);
+      rst_n = 1'b0;
+      #(100.0 + core_period * phase / 4.0);
+      rst_n = 1'b1;
+      check_read(7'h05, 16'h0002);
+      sort_busy = 1'b0;
+      check_read(7'h05, 16'h0000);
+    end
+
     // Reset in mid-frame, then the first access
     $display("registers: rst_n in mid-frame");
     spi_write(7'h02, 16'd77);
