@@ -363,7 +363,12 @@ which the gap of 4 core cycles and the 30 ns before the first edge place ahead
 of the next frame, and the first edge of the next frame starts a new count from
 that mark. A frame
 in which ``spi_sclk`` does not rise writes nothing and leaves the mark of the
-frame before it, so the frame after it starts a new count as well.
+frame before it, so the frame after it starts a new count as well. A frame
+may start at once after ``rst_n`` rises, and it may end before the core has
+left reset, as a frame of a single edge can. The core still marks its end. If
+``rst_n`` rises during a frame and ``spi_sclk`` rises again in it, keep
+``spi_cs_n`` low for at least 30 ns after ``rst_n`` rises, as for the start of
+a frame, so that the core sees the end of that frame.
 
 
 Registers

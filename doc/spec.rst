@@ -1218,7 +1218,15 @@ through a two-flop synchronizer. Two cycles after the bank sees ``spi_cs_n``
 rise, it toggles the epoch if the copy equals it, four to six core cycles after
 the rise and long before the next frame can start. A frame without edges
 leaves the copy unequal and the epoch as it was, so the next frame restarts the
-count however many such frames came before it. Nothing that the write
+count however many such frames came before it. The slave leaves reset when
+``rst_n`` rises, but the register bank up to three core cycles later, after
+its reset synchronizer, and a frame may start at once. The bank's ``spi_cs_n``
+synchronizer is therefore not reset. In the bank's first cycle it shows
+``spi_cs_n`` as it was one cycle before, and the 30 ns for which a frame's
+``spi_cs_n`` stays low before its first edge keep the frame in view, so the
+bank marks the end of a frame that ends in that time. A frame that ``rst_n``
+cuts and that goes on after ``rst_n`` rises needs the same 30 ns of
+``spi_cs_n`` low after the rise, unless ``spi_sclk`` no longer rises in it. Nothing that the write
 hand-off samples is cleared when ``spi_cs_n`` rises, so ``spi_cs_n`` may rise
 together with edge 24, and the write that the slave hands to the core (its
 request toggle, address and data) is reset by ``rst_n`` alone. ``spi_cs_n``

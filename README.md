@@ -304,7 +304,7 @@ from `tests/cases/`.
 | Scan chains: count, ports, balance within 5%, ends, no flop of a skew group at either end of a chain, every flop on one chain | `make check-scan` | `make check-scan-fails` (an unbalanced chain, a chain ending on a synchronizer, a chain ending on a capture register) |
 | Scan shift through every chain of the final netlist | `make scan-sim` | the same target, on a broken chain and on a clock gate tied closed in shift |
 | No control output unknown after reset, four-state Icarus simulation of the final netlist | `make four-state-sim` | `make four-state-sim-fails` (an undriven `ob_valid` flop) |
-| Unit testbenches in `tb/unit/`, with a check bound into each that every clock gate passes an edge exactly when its enable or `scan_en` was high, that every capture register is clocked exactly in the cycle after a read at its macro's pins, and that gated registers equal copies written without gates | `make unit-bench` | `make unit-bench-fails` (a register bank whose `IRQ_ENABLE` resets to 0x0007, a gate cell whose test enable is tied low, an edge buffer capture gate that ignores BIST reads, a free list whose stack pushes write no link, sign-off's surviving mutants 27, 28 and 30 of run mend-2's draw, two wrong registered compares of the sweep, an input port that writes every end of row as an entry of its own, ten faults of the port resets and of the held boundary word, two SPI slaves that lose or invent a write, two register banks whose frame epoch toggles after a frame without edges (the draw's survivor 108) or is judged before the slave's copy has crossed, and a `core_quiet` that moves with the core reset) |
+| Unit testbenches in `tb/unit/`, with a check bound into each that every clock gate passes an edge exactly when its enable or `scan_en` was high, that every capture register is clocked exactly in the cycle after a read at its macro's pins, and that gated registers equal copies written without gates | `make unit-bench` | `make unit-bench-fails` (a register bank whose `IRQ_ENABLE` resets to 0x0007, a gate cell whose test enable is tied low, an edge buffer capture gate that ignores BIST reads, a free list whose stack pushes write no link, sign-off's surviving mutants 27, 28 and 30 of run mend-2's draw, two wrong registered compares of the sweep, an input port that writes every end of row as an entry of its own, ten faults of the port resets and of the held boundary word, two SPI slaves that lose or invent a write, two register banks whose frame epoch toggles after a frame without edges (the draw's survivor 108) or is judged before the slave's copy has crossed, two register banks that miss a frame ending while they are held in reset or take no snapshot when they leave reset, and a `core_quiet` that moves with the core reset) |
 | Signal wires on Metal1 to Metal5 only, and pins above Metal5 only on bond pads; the specification's limits leave the signal layers to this check, since every signal port is a bond pad on TopMetal2 | `make check-routing-layers` | `make check-routing-layers-fails` (signal wires moved to TopMetal1) |
 | DC current density of the supply grid, vias, pins and pad feed points against the technology LEF, on each supply network written with the IR check's settings and solved again with one join per cell supply terminal | `make check-current-density` | `make check-current-density-fails` (one Metal5 segment at 1 A, one cell drawing 20 mA) |
 | Final netlist read back by Yosys before sign-off, since a name that begins with a digit stops every netlist reader | `make check-netlist` | `make check-netlist-fails` (a wire renamed to begin with a digit) |
