@@ -621,6 +621,15 @@ global-route estimate after placement. DRC is not run before routing.
      - 0
      - 0
      - 1.131
+   * - mend-3
+     - fc3a21d
+     - the ``spi_cs_n`` synchronizer left out of reset, every stage to the GDS at 10.0 ns, and ``make signoff`` with ``signoff/rotator.toml``, SIGNOFF PASS
+     - +0.477 on the final database at 10.0 ns; sign-off +0.397 over all endpoints at 85 MHz
+     - 0.0
+     - 0.071 / 0.050
+     - 0
+     - 0
+     - 1.136
 
 Records: `synth-1 <synth-1.rst>`_, `cts-4 <cts-4.rst>`_, `cts-5 <cts-5.rst>`_, `grt-4 <grt-4.rst>`_, `grt-5 <grt-5.rst>`_, `eco-5 <eco-5.rst>`_, `eco-6 <eco-6.rst>`_, `signoff-5 <signoff-5.rst>`_, `eco-7 <eco-7.rst>`_, `release-1 <release-1.rst>`_, `supply-1 <supply-1.rst>`_, `release-2 <release-2.rst>`_, `place-1 <place-1.rst>`_,
 `place-2 <place-2.rst>`_, `stitch-1 <stitch-1.rst>`_, `cts-1 <cts-1.rst>`_, `cts-2 <cts-2.rst>`_,
@@ -633,7 +642,7 @@ Records: `synth-1 <synth-1.rst>`_, `cts-4 <cts-4.rst>`_, `cts-5 <cts-5.rst>`_, `
 `signoff-4 <signoff-4.rst>`_, `bench-5 <bench-5.rst>`_, `spares-1 <spares-1.rst>`_, `cts-8 <cts-8.rst>`_,
 `synth-2 <synth-2.rst>`_, `cts-9 <cts-9.rst>`_, `cts-10 <cts-10.rst>`_, `cts-13 <cts-13.rst>`_,
 `cts-17 <cts-17.rst>`_, `diodes-1 <diodes-1.rst>`_, `parasitics-1 <parasitics-1.rst>`_,
-`drc-extra-1 <drc-extra-1.rst>`_, `release-3 <release-3.rst>`_, `release-4 <release-4.rst>`_, `release-5 <release-5.rst>`_, `release-6 <release-6.rst>`_, `drc-extra-2 <drc-extra-2.rst>`_, `rev1-1 <rev1-1.rst>`_, `release-7 <release-7.rst>`_, `grade-1 <grade-1.rst>`_, `grade-2 <grade-2.rst>`_, `tree-1 <tree-1.rst>`_, `place-3 <place-3.rst>`_, `grade-3 <grade-3.rst>`_, `grade-4 <grade-4.rst>`_, `speed-1 <speed-1.rst>`_, `grade-5 <grade-5.rst>`_, `mend-1 <mend-1.rst>`_, `mend-2 <mend-2.rst>`_.
+`drc-extra-1 <drc-extra-1.rst>`_, `release-3 <release-3.rst>`_, `release-4 <release-4.rst>`_, `release-5 <release-5.rst>`_, `release-6 <release-6.rst>`_, `drc-extra-2 <drc-extra-2.rst>`_, `rev1-1 <rev1-1.rst>`_, `release-7 <release-7.rst>`_, `grade-1 <grade-1.rst>`_, `grade-2 <grade-2.rst>`_, `tree-1 <tree-1.rst>`_, `place-3 <place-3.rst>`_, `grade-3 <grade-3.rst>`_, `grade-4 <grade-4.rst>`_, `speed-1 <speed-1.rst>`_, `grade-5 <grade-5.rst>`_, `mend-1 <mend-1.rst>`_, `mend-2 <mend-2.rst>`_, `mend-3 <mend-3.rst>`_.
 
 From cts-1 on, clocks are propagated, each corner is timed in a session of
 its own, and the rows give the slow corner's setup and both corners' hold.

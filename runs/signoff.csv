@@ -2,19 +2,19 @@ name,figure,value
 rotator,bench_bist_cycles,20495
 rotator,bench_out_busy_pct,100
 rotator,bench_records_per_kcycle,953
-rotator,cell_area_um2,1.1312e+06
+rotator,cell_area_um2,1.13644e+06
 rotator,core_area_um2,9.56189e+06
 rotator,die_area_um2,1.4631e+07
-rotator,excepted_endpoints,4912
+rotator,excepted_endpoints,4894
 rotator,exceptions,17
-rotator,hold_slack_ns,0.051606
+rotator,hold_slack_ns,0.050337
 rotator,max_delays_ns,93.528
 rotator,period_ns,11.764
-rotator,power_mw,46.6796
-rotator,setup_slack_ns,0.4101
-rotator,synth_cells,51620
-rotator,timed_endpoints,60177
-rotator,wire_length_um,5.45407e+06
+rotator,power_mw,46.7016
+rotator,setup_slack_ns,0.39671
+rotator,synth_cells,51597
+rotator,timed_endpoints,60164
+rotator,wire_length_um,5.49083e+06
 rotator_rev1,bench_bist_cycles,20495
 rotator_rev1,bench_out_busy_pct,100
 rotator_rev1,bench_records_per_kcycle,953

@@ -4,7 +4,7 @@ The band rotator is a stand-alone chip that turns a rasterized band of up to 1,0
 
 ![Final layout](runs/layout.png)
 
-The picture shows the final GDS of run mend-2 (Metal3 to TopMetal2 and the
+The picture shows the final GDS of run mend-3 (Metal3 to TopMetal2 and the
 seal ring, without fill): the eight edge-buffer macros in the
 four corners, the bucket tables and block links in the middle column, and the
 logic between them.
@@ -12,9 +12,9 @@ logic between them.
 ## Status
 
 The design in this tree repairs four faults that release 1.2 shows at its
-pins. Run mend-2 laid it out anew from an empty build folder, and sign-off
+pins. Run mend-3 laid it out anew from an empty build folder, and sign-off
 with `signoff/rotator.toml` at 85 MHz gave the following on its final
-database (record runs/mend-2.rst):
+database (record runs/mend-3.rst):
 
 ```
 SIGNOFF PASS rotator: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -37,7 +37,11 @@ restarts its count on a frame epoch that the core toggles after `spi_cs_n`
 rises, and only once the slave has taken the epoch before, so a frame in which
 `spi_sclk` does not rise writes nothing and the next frame works, however many
 such frames come in a row. The design of run mend-1 lost the frame after an odd
-number of them.
+number of them. The core's synchronizer of `spi_cs_n` is not reset, so the
+core also sees the end of a frame that starts at once after `rst_n` rises and
+ends before the core has left reset. In the design of run mend-2, a frame of
+one edge at once after `rst_n` made the next frame's command one bit late at
+some phases of `rst_n`, so that a write could land in another register.
 
 An end of row that follows a boundary now shares the boundary's entry in the
 input FIFO, so the load takes one core cycle for both. A band of 1,024 rows by
@@ -143,9 +147,12 @@ The die outline, from the south pad row and 53% starting utilization, is
 
 ## Targets and results
 
-Figures are those of the design in this tree and come from run mend-2, whose
-`make signoff` judged its final database with `signoff/rotator.toml` at
-85 MHz, and from the unit benches for the load rate. Release 1.2's figures are
+Figures come from run mend-2, whose `make signoff` judged its final database
+with `signoff/rotator.toml` at 85 MHz, and from the unit benches for the load
+rate. Run mend-2 laid out the design before its `spi_cs_n` synchronizer was
+taken out of reset. Run mend-3 laid out the design in this tree, and its
+sign-off figures are in `runs/signoff.csv` and its record. They were not
+copied into this table. Release 1.2's figures are
 in the tables after this one, and in run release-7.
 
 | Target | Limit | Measured | Run |
